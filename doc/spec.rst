@@ -1,0 +1,693 @@
+Solstice-VOQ specification
+==========================
+
+Solstice-VOQ is the congestion manager and virtual output queue (VOQ) block of
+a 16-port CXL 3 fabric switch with port-based routing (PBR). The switch holds
+two of these blocks, and each serves eight ingress ports. The block runs on one
+clock, ``clk``, at 1.0 GHz. That rate comes from the 128-byte datapath at x16
+and 64 GT/s (128 GB/s), so a 256-byte flit takes two cycles and carries at most
+two descriptors. Each ingress port enqueues and dequeues one descriptor per
+cycle.
+
+The block is built on ASAP7 with the SRAM release that withdraws the two-clock
+128x64 register file. Every memory is rebanked on the 64x64 two-clock register
+file with each port latency unchanged. The frozen latencies are in
+`Port latencies`_.
+
+Levels and sizes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - Estimate
+     - Macros
+   * - Top
+     - ``solstice_voq``
+     - 1
+     - 14,000 cells of its own
+     - none
+   * - Partition
+     - ``voq_port``
+     - 8, ``u_port0`` (west) to ``u_port7`` (east)
+     - 24,000 cells each
+     - 11 each, 88 in all
+
+The sizing parameter is ``NUM_CLASSES`` in ``voq_pkg``, the traffic classes of
+each egress. It may be 1 to 3. The planned value is 2, which gives 16 x 2 = 32
+queues per partition. Throughput does not depend on it.
+
+Common names used below:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Name
+     - Value at ``NUM_CLASSES`` = 2
+     - Rule
+   * - ``NUM_QUEUES``
+     - 32
+     - 16 x ``NUM_CLASSES``
+   * - ``QUEUE_BITS``
+     - 5
+     - bits of a queue number
+   * - ``NUM_SLOTS``
+     - 512
+     - descriptor slots of one partition
+   * - storage
+     - 480
+     - ``NUM_SLOTS`` - ``NUM_QUEUES`` (one reserved tail per queue)
+
+Descriptor
+----------
+
+A descriptor is 48 bits. The block reads two fields and carries the rest
+unchanged from ``port_desc`` to ``xbar_desc``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Use
+   * - 11:0
+     - destination PBR ID
+     - bits 11:4 are the group (0 to 255)
+   * - 13:12
+     - class
+     - a value of ``NUM_CLASSES`` or more is taken as ``NUM_CLASSES`` - 1
+   * - 47:14
+     - payload
+     - opaque
+
+The queue of a descriptor is ``class * 16 + egress``, where the egress is the
+one chosen by path select.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Use
+     - Macro
+     - Per partition
+     - Wrapper
+   * - route table, 256 groups x 4 candidates
+     - ``fakeram7_256x32`` (one port, ``clk``)
+     - 1
+     - ``route_table_ram``
+   * - congestion map, 256 groups x 4 paths x 8 bits
+     - ``fakeregfile_64x64`` (1R 1W, ``rclk`` and ``wclk``)
+     - 2
+     - ``map_bank``
+   * - VOQ store, 512 slots x (48-bit descriptor, 9-bit next pointer)
+     - ``fakeregfile_64x64``
+     - 8
+     - ``voq_bank``
+
+``fakeregfile_128x64`` is withdrawn and appears in no netlist. The kit set-up
+copies the ASAP7 platform without it, and every flow step reads that copy.
+
+Both macros have typical timing only. Sign-off derates them by 10%, so every
+figure that rests on them is an estimate. Both clocks of a register file take
+``clk``, and each macro clock pin is gated by its read or write enable through
+``clock_gate``, because the kit's Liberty charges 1.345 pJ on every clock edge
+whether the macro is used or not.
+
+A read and a write of the same word at the same clock edge return the old word.
+The project's own models of both macros follow that rule.
+
+Route table entry
+~~~~~~~~~~~~~~~~~
+
+Entry ``g`` is the 32-bit word at address ``g``. Byte ``p`` (bits 8p+7:8p)
+describes candidate ``p``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits of the byte
+     - Field
+   * - 7
+     - valid
+   * - 6:4
+     - zero; written as given, read back as written
+   * - 3:0
+     - egress port
+
+Congestion map
+~~~~~~~~~~~~~~
+
+The map holds 1024 entries of 8 bits, one for each (group, path). Group bit 7
+selects the bank, bits 6:1 the word and bit 0 the 32-bit half. Inside a half,
+path ``p`` is byte ``p``. So entry (g, p) is byte ``4 * g[0] + p`` of word
+``g[6:1]`` in bank ``g[7]``. The top addresses a word with a 7-bit number whose
+bit 6 is the bank.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits of the entry
+     - Field
+   * - 7:6
+     - level: 00 low, 01 medium, 10 high, 11 counted as high
+   * - 5:0
+     - timestamp, the value of ``map_now`` when the entry was written
+
+VOQ slot
+~~~~~~~~
+
+Slot ``s`` is word ``s[5:0]`` of bank ``s[8:6]``. Bits 47:0 hold the descriptor
+and bits 56:48 the next pointer. Bits 63:57 are written as zero.
+
+Level coding and hop rule
+-------------------------
+
+Levels follow the reference paper *SRCPAR: Spike Response-Based Congestion
+Prediction for Adaptive Routing for 2D NoCs*, section III-B: low 00, medium 01
+and high 10, with 11 counted as high. Its spiking predictor is not used.
+
+A congestion message that arrives on link ``e`` is raised by the local level of
+egress ``e`` with the hop table of that section:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Message level
+     - egress low
+     - egress medium
+     - egress high
+   * - low
+     - low
+     - low
+     - medium
+   * - medium
+     - low
+     - medium
+     - high
+   * - high (10 or 11)
+     - medium
+     - high
+     - high
+
+Partition pipeline
+------------------
+
+Cycles are counted from the intake handshake. A signal "in cycle t" is the
+value sampled at the rising edge that ends cycle t.
+
+I0
+  ``port_valid`` and ``port_ready`` are high in cycle t, and the descriptor is
+  registered.
+I1 (cycle t+1)
+  The route table and both map banks are addressed with the group, and sample
+  it at the end of the cycle.
+I2 (cycle t+2)
+  Path select. The chosen egress, its queue and the new pending count are
+  registered at the end of the cycle.
+I3 (cycle t+3)
+  Enqueue. The descriptor and its next pointer are written into the VOQ store
+  at the end of the cycle, and the queue's count and tail move there.
+
+Path select
+~~~~~~~~~~~
+
+Each valid candidate ``p`` of the route entry has an egress ``e(p)`` and a cost,
+the sum of two levels in 0 to 2:
+
+* The map level of entry (group, p). Code 11 counts as 2. An entry whose age
+  ``(now - timestamp) mod 64`` is greater than ``AGE_LIMIT`` counts as 1
+  (medium), whatever its code. ``now`` is the ``map_now`` that the partition
+  registered in cycle t+1.
+* The egress level of ``e(p)``: the level given on ``bl_level`` (11 counts as
+  2), raised by one, to at most 2, when the local pending count of that egress
+  is ``PEND_LIMIT`` or more.
+
+The lowest cost wins, and a tie goes to the lowest ``p``. The pending count of
+the chosen egress rises by one at the end of I2. A dequeue from any queue of an
+egress lowers its pending count by one at the end of the cycle in which the
+grant is processed (see `Dequeue`_). A descriptor in I2 during cycle c sees the
+pending counts as they stand at the start of cycle c, so it sees the choice of
+the descriptor ahead of it. It sees the ``bl_level`` present at the port in
+cycle c - 2.
+
+``port_throttle`` gives, from cycle t+3 until the next descriptor replaces it,
+the code of the descriptor accepted in cycle t:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Code
+     - Meaning
+   * - 00, 01, 10
+     - the lowest, over the valid candidates, of the higher of the map level
+       and the egress level. 10 means that every candidate is high, and is the
+       throttle request to the port parser.
+   * - 11
+     - the group has no valid candidate. The descriptor is dropped and
+       ``DROP_COUNT`` counts it.
+
+``port_throttle`` is 00 after reset.
+
+Map reads against map writes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The partition registers ``map_wr_*`` and ``map_sw_*`` on entry and writes the
+bank one cycle later. A descriptor accepted in cycle t sees every map write
+presented at the partition in cycle t-1 or earlier, and none presented in cycle
+t or later.
+
+VOQ manager
+-----------
+
+The store holds ``NUM_QUEUES`` singly linked lists over ``NUM_SLOTS`` slots.
+Each queue owns a reserved tail slot that holds no descriptor. An enqueue writes
+the descriptor into the reserved tail together with a pointer to a newly
+reserved free slot, which becomes the tail. The old tail is never rewritten.
+After reset queue ``q`` has head and tail at slot ``q``, and slots
+``NUM_QUEUES`` to 511 are free.
+
+A 512-bit bitmap marks the free slots. The next free slot is found one cycle
+ahead. A dequeued slot is free again from the cycle after its read.
+
+Enqueue uses the banks' write ports and dequeue their read ports, so one
+enqueue and one dequeue in the same cycle never conflict, on the same queue or
+not.
+
+Intake rule
+~~~~~~~~~~~
+
+``port_ready`` is registered. It is high in cycle t+1 only when all of these
+hold at the end of cycle t:
+
+* the partition is out of reset and ``CTRL.enable`` is set;
+* the free slots, less the descriptors accepted but not yet enqueued or dropped,
+  number at least one after the handshake of cycle t;
+* no route-table access slot is due in cycle t+1 (see `Configuration`_).
+
+With no dequeue, exactly 480 descriptors (at ``NUM_CLASSES`` = 2) are accepted
+after reset, less any that are dropped.
+
+Dequeue
+-------
+
+Requests
+~~~~~~~~
+
+For each queue the partition counts unclaimed descriptors, and for each egress
+unclaimed credits. A grant claims one of each. ``xbar_req[q]`` is high when
+queue ``q`` has at least one unclaimed descriptor and its egress at least one
+unclaimed credit. ``xbar_req_more[q]`` is high with at least two of each. Both
+are registered, and a grant in cycle t is reflected in them from cycle t+2. The
+crossbar may grant one queue in consecutive cycles only while
+``xbar_req_more`` of that queue is high. A credit on ``xbar_credit`` in cycle t
+is reflected from cycle t+2 as well.
+
+Grants
+~~~~~~
+
+A grant (``xbar_gnt_valid`` with ``xbar_gnt_queue``) in cycle t is processed in
+cycle t+1. If the queue then has an unclaimed descriptor and its egress an
+unclaimed credit, the grant is good: the head slot is read, the queue's count
+and the egress's credit fall by one, the egress's pending count falls by one,
+and ``bl_deq_valid`` is high in cycle t+2 with the egress. The descriptor is on
+``xbar_desc`` with ``xbar_desc_valid`` in cycle t+3, and the slot is free from
+cycle t+3.
+
+Otherwise the grant is void. This happens when two classes of one egress are
+granted against its last credit, when the crossbar grants in consecutive cycles
+against ``xbar_req_more`` low, and when grants are in flight across a reset.
+Nothing is read, no pointer, count, credit or event moves,
+``xbar_desc_valid`` stays low in cycle t+3, and ``VOID_COUNT`` counts it.
+
+Grants to one queue in consecutive cycles are read at one per cycle. The head
+pointer of the second read is the next pointer of the first, so the path from
+the banks' read data to the next read address is a single-cycle path across
+the eight banks.
+
+Credits
+~~~~~~~
+
+``xbar_credit[e]`` high in a cycle returns one credit of egress ``e``. The
+credit counts of a partition are 6 bits and are zero after reset. Returned
+credits are ignored for an egress until its count is loaded through
+``CREDIT[e]``, because credits of descriptors sent before a reset must not be
+counted twice. Software loads the credits only after the crossbar has drained
+or flushed the block's descriptors and returned their credits (integration
+notes). A count never exceeds 63; the crossbar must not return more credits
+than were loaded and spent.
+
+Backlog events
+~~~~~~~~~~~~~~
+
+``bl_enq_valid`` with ``bl_enq_egress`` is high in cycle t+4 for the descriptor
+accepted in cycle t, and ``bl_deq_valid`` with ``bl_deq_egress`` in cycle t+2
+for a good grant in cycle t. A dropped descriptor and a void grant give no
+event.
+
+Top
+---
+
+Backlog sum
+~~~~~~~~~~~
+
+The top keeps 16 backlog counters of 13 bits, one per egress, from the eight
+partitions' events. An event in cycle t changes the counter at the end of cycle
+t+2. The level of egress ``e`` is 10 (high) when its counter is ``BL_HIGH`` or
+more, 01 when it is ``BL_MED`` or more, and 00 otherwise. ``bl_level`` carries
+it to all eight partitions from cycle t+4. Path select uses it two cycles later,
+so a backlog change reaches every path selector within eight cycles of the
+choice that made it.
+
+Link intake and combine
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each of the 16 links (``cong_in_*``) has a two-entry buffer. ``cong_in_ready[e]``
+is registered and high when the buffer has a free entry and the top is out of
+reset with the map initialised. A round-robin arbiter takes one message per
+cycle from the buffers. A message is 12 bits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 7:0
+     - group
+   * - 9:8
+     - level
+   * - 11:10
+     - hops: the links the message has crossed, the one it arrived on included
+
+A message from link ``e`` is raised by the level of egress ``e`` with the hop
+table. Its path is ``LINK_PATH[e]``. The top keeps its own copy of every
+group's candidate egresses, written with the route table. The map entry
+(group, path) is written only when candidate ``LINK_PATH[e]`` of that group is
+valid and is egress ``e``. Other messages leave the map alone and are counted
+in ``MSG_IGNORED``, because a link outside the group's route must not overwrite
+the level that its own candidate reported. The new entry is the combined level
+with the timestamp ``map_now``.
+
+The map write goes to all eight partitions in the same cycle on ``map_wr_*``.
+A message taken into a link buffer in cycle t is presented on ``map_wr_*`` in
+cycle t+3 at the earliest, and a descriptor sees it from cycle t+4.
+
+Upstream forward
+~~~~~~~~~~~~~~~~
+
+A message whose hops field is less than 3 is forwarded on ``cong_up_*`` with the
+combined level and hops + 1, whether it wrote the map or not. The upstream
+output has a two-entry buffer. When it is full the forward is dropped and
+counted in ``FWD_DROP``, and the map write goes ahead.
+
+Time and age
+~~~~~~~~~~~~
+
+``map_now`` counts ticks modulo 64, one tick every ``TICK_PERIOD`` cycles.
+``TICK_PERIOD`` is at least 64 cycles. ``AGE_LIMIT`` is at most 31 ticks. An
+epoch is 16 ticks. A new ``TICK_PERIOD`` takes effect at the next epoch
+boundary.
+
+Age sweep
+~~~~~~~~~
+
+An entry that is not written for a long time would, once 64 ticks old, read as
+fresh. The sweep rewrites such an entry as medium with the current time after
+it has gone at least 32 ticks without a write and before 64. A lookup counts an
+entry older than ``AGE_LIMIT`` as medium already, so the sweep never changes
+what a lookup sees.
+
+The top keeps a 2-bit epoch stamp for each of the 1024 entries, set to the
+current epoch number modulo 4 by every write. During epoch E the sweep visits
+all 64 words of each bank once and writes, with a byte mask, the entries whose
+stamp is (E - 3) mod 4. Those were last written in epoch E - 3, so their age is
+33 to 63 ticks throughout epoch E. This holds the same information as three
+written-this-epoch bitmaps.
+
+Sweep writes use their own channel, ``map_sw_*``, and go to the bank that the
+message write of that cycle does not use. A bank's sweep takes precedence over a
+message to the same bank only when its remaining words in the epoch equal the
+remaining cycles of the epoch. A message therefore waits only when one bank
+receives messages in nearly every cycle of an epoch, and then for at most 64
+cycles in each epoch (``MSG_STALL`` counts them).
+
+Map initialisation
+~~~~~~~~~~~~~~~~~~
+
+After reset the top writes all 128 words as medium with the current time, bank
+0 on ``map_wr_*`` and bank 1 on ``map_sw_*``, in 64 cycles. ``cong_in_ready``
+and ``ahb_hreadyout`` stay low until it is done. Every epoch stamp starts at
+epoch 0.
+
+Configuration
+-------------
+
+AHB-Lite slave
+~~~~~~~~~~~~~~
+
+The slave takes 32-bit accesses (``HSIZE`` 010) aligned to a word. Any other
+size, a misaligned address or an unmapped address gets a two-cycle ERROR
+response, and a write is then dropped. ``HBURST`` and ``HPROT`` are ignored;
+each beat of a burst is a single access. ``HTRANS`` IDLE and BUSY get a
+zero-wait OKAY.
+
+``ahb_hreadyout`` is low during reset and stays low after ``rst_n`` rises until
+the map is initialised, so that an access in the first cycle after reset waits
+and then completes. This differs from the AMBA rule that a slave holds HREADYOUT
+high in reset, because a transfer accepted then would be lost.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Access
+     - Data-phase wait states
+   * - top register, read or write
+     - 0
+   * - route-table or partition-register write
+     - 1
+   * - route-table or partition-register read
+     - 8
+   * - any ERROR
+     - 1 (the two-cycle response)
+
+Register map
+~~~~~~~~~~~~
+
+Byte addresses within the block (``HADDR[11:0]``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ID
+     - RO
+     - 0x564F5101
+     -
+   * - 0x004
+     - BL_THRESH
+     - RW
+     - 0x0100_0040
+     - [12:0] ``BL_MED``, [28:16] ``BL_HIGH``
+   * - 0x008
+     - AGE
+     - RW
+     - 0x0001_0010
+     - [4:0] ``AGE_LIMIT``, [23:8] ``TICK_PERIOD``. A write with ``TICK_PERIOD``
+       below 64 gets ERROR.
+   * - 0x00C
+     - LINK_PATH
+     - RW
+     - 0xE4E4_E4E4
+     - [2e+1:2e] path of link e (reset: e mod 4)
+   * - 0x010
+     - RT_SEL
+     - RW
+     - 0
+     - [2:0] partition that route-table reads come from
+   * - 0x014
+     - STATUS
+     - RO
+     -
+     - [0] map initialised, [7:2] ``map_now``, [9:8] epoch mod 4
+   * - 0x018
+     - MSG_IGNORED
+     - RO
+     - 0
+     - [15:0] saturating count
+   * - 0x01C
+     - FWD_DROP
+     - RO
+     - 0
+     - [15:0] saturating count
+   * - 0x020
+     - MSG_STALL
+     - RO
+     - 0
+     - [15:0] saturating count
+   * - 0x400 + 4g
+     - ROUTE[g]
+     - RW
+     - unknown
+     - route table entry of group g. A write goes to all eight partitions and
+       to the top's candidate copy. A read returns partition ``RT_SEL``'s copy.
+   * - 0x800 + 0x100i + 4k
+     - PORT[i].REG[k]
+     - see below
+     -
+     - register k of partition i
+
+Software writes ``LINK_PATH`` before the route table. A route-table write in
+which a valid candidate ``p`` names an egress whose ``LINK_PATH`` is not ``p``
+breaks the plane rule. It gets ERROR and is dropped everywhere. The route table
+is not reset, so software writes every entry that traffic can use before it
+sets ``CTRL.enable``.
+
+Partition registers (k):
+
+.. list-table::
+   :header-rows: 1
+
+   * - k
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0
+     - CTRL
+     - RW
+     - 0
+     - [0] enable: the intake opens
+   * - 1
+     - PEND_LIMIT
+     - RW
+     - 32
+     - [8:0]
+   * - 2
+     - AGE_LIMIT
+     - RO
+     - 16
+     - [4:0], a copy of the top's field, written by the top
+   * - 16 + e
+     - CREDIT[e]
+     - RW
+     - 0
+     - [5:0] count. A write loads the count and starts counting returned
+       credits of egress e. [8] loaded (RO).
+   * - 32
+     - DROP_COUNT
+     - RO
+     - 0
+     - [15:0] saturating
+   * - 33
+     - VOID_COUNT
+     - RO
+     - 0
+     - [15:0] saturating
+   * - 34
+     - FREE
+     - RO
+     - 480
+     - [9:0] free slots
+
+Configuration bus
+~~~~~~~~~~~~~~~~~
+
+The top drives ``cfg_valid``, ``cfg_write``, ``cfg_addr[8:0]`` and
+``cfg_wdata[31:0]`` to all partitions, and ``cfg_sel`` to each. A partition
+acts on a request when ``cfg_valid`` and its ``cfg_sel`` are high in a cycle c.
+``cfg_addr`` 0 to 255 is a route-table entry, and 256 + k is register k.
+
+* A register write takes effect at the end of cycle c+1.
+* A route-table access takes the lookup slot of cycle c+2. The partition holds
+  ``port_ready`` low in cycle c+1, so no descriptor is in I1 in cycle c+2. A
+  descriptor accepted in cycle c reads the old entry, and one accepted in cycle
+  c+2 or later reads the new one.
+* A read returns 32 bits as four bytes on ``cfg_rdata`` with ``cfg_rvalid``
+  high, least significant byte first, in cycles c+4 to c+7. ``cfg_rdata`` is
+  zero in every other cycle.
+
+Reset
+-----
+
+``rst_n`` is active low. It is asserted asynchronously at the top and released
+through a two-flop reset synchronizer (``reset_sync``). The top sends each
+partition a registered synchronous reset of equal depth, so all eight
+partitions and the top's own logic leave reset in the same cycle. Registers in
+the partitions have a synchronous reset or none, because ASAP7 scan flops have
+no asynchronous reset.
+
+There is one clock domain, so a reset always resets the whole block. ``rst_n``
+must be low for at least four cycles. From the third rising edge after it
+falls until reset ends, every ready, request and valid output is low. Queued
+descriptors, credits, counts and the candidate copy are lost. The route table
+keeps its contents and the map is rewritten by the initialisation. Grants that
+arrive during or after reset against the emptied queues are void.
+
+After ``rst_n`` rises the block leaves reset within four cycles, initialises
+the map in 64 cycles, and then raises ``ahb_hreadyout`` and ``cong_in_ready``.
+The intake opens when software sets ``CTRL.enable``.
+
+Port latencies
+--------------
+
+These latencies are frozen. The rebanking keeps all of them, and the testbench
+checks each one. A partition's ports reach the top's ports with no register
+between them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - From (cycle t)
+     - To
+     - Cycle
+   * - intake handshake
+     - ``port_throttle`` for that descriptor
+     - t+3
+   * - intake handshake
+     - ``xbar_req`` of its queue, with a credit available
+     - t+4
+   * - intake handshake
+     - ``bl_enq_valid``
+     - t+4
+   * - grant
+     - ``bl_deq_valid``
+     - t+2
+   * - grant
+     - ``xbar_req``, ``xbar_req_more`` updated
+     - t+2
+   * - grant
+     - ``xbar_desc_valid`` and ``xbar_desc``
+     - t+3
+   * - ``xbar_credit``
+     - ``xbar_req``, ``xbar_req_more`` updated
+     - t+2
+   * - ``cfg_valid`` (route-table access)
+     - ``port_ready`` low
+     - t+1
+   * - ``cfg_valid`` (read)
+     - ``cfg_rdata`` beats
+     - t+4 to t+7
+   * - ``bl_enq_valid`` or ``bl_deq_valid``
+     - ``bl_level``
+     - t+4
+   * - ``cong_in`` handshake (no contention)
+     - ``map_wr_valid`` at the partitions
+     - t+3
+   * - ``cong_in`` handshake (no contention, upstream empty)
+     - ``cong_up_valid``
+     - t+3
+   * - AHB address phase
+     - ``cfg_valid`` of a read
+     - t+1
+   * - AHB address phase
+     - ``cfg_valid`` of a write
+     - t+2
