@@ -465,14 +465,16 @@ high in reset, because a transfer accepted then would be lost.
 
    * - Access
      - Data-phase wait states
-   * - top register, read or write
+   * - top register read, or write other than AGE
      - 0
-   * - route-table or partition-register write
+   * - AGE write, route-table write, partition-register write
      - 1
    * - route-table or partition-register read
      - 8
-   * - any ERROR
-     - 1 (the two-cycle response)
+   * - ERROR found on the address phase (size, alignment, unmapped)
+     - 1, the first cycle of the two-cycle response
+   * - ERROR found on the write data (``TICK_PERIOD`` below 64, plane rule)
+     - 2, the wait state and then the two-cycle response
 
 Register map
 ~~~~~~~~~~~~
