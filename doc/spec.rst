@@ -28,7 +28,8 @@ Levels and sizes
    * - Top
      - ``solstice_voq``
      - 1
-     - 14,000 cells of its own
+     - 14,000 cells of its own in the plan; about 19,000 with the candidate copy
+       and the epoch stamps (estimate)
      - none
    * - Partition
      - ``voq_port``
@@ -164,6 +165,14 @@ VOQ slot
 Slot ``s`` is word ``s[5:0]`` of bank ``s[8:6]``. Bits 47:0 hold the descriptor
 and bits 56:48 the next pointer. Bits 63:57 are written as zero.
 
+Withdrawn macro
+~~~~~~~~~~~~~~~
+
+The kit set-up removes every view of ``fakeregfile_128x64`` (LEF, Liberty,
+GDS and Verilog) from its copy of the platform and fails if any remains. A
+project check reads every netlist that the flow writes, from synthesis through
+the hand-off views of both levels, and fails when the name appears in it.
+
 Level coding and hop rule
 -------------------------
 
@@ -272,7 +281,8 @@ After reset queue ``q`` has head and tail at slot ``q``, and slots
 ``NUM_QUEUES`` to 511 are free.
 
 A 512-bit bitmap marks the free slots. The next free slot is found one cycle
-ahead. A dequeued slot is free again from the cycle after its read.
+ahead. A dequeued slot is free again from the second cycle after its grant is
+processed (cycle t+3 for a grant in cycle t).
 
 Enqueue uses the banks' write ports and dequeue their read ports, so one
 enqueue and one dequeue in the same cycle never conflict, on the same queue or
@@ -287,7 +297,8 @@ hold at the end of cycle t:
 * the partition is out of reset and ``CTRL.enable`` is set;
 * the free slots, less the descriptors accepted but not yet enqueued or dropped,
   number at least one after the handshake of cycle t;
-* no route-table access slot is due in cycle t+1 (see `Configuration`_).
+* no route-table access was requested in cycle t, because its slot is the
+  lookup slot of cycle t+2 (see `Configuration`_).
 
 With no dequeue, exactly 480 descriptors (at ``NUM_CLASSES`` = 2) are accepted
 after reset, less any that are dropped.
@@ -338,8 +349,10 @@ credits are ignored for an egress until its count is loaded through
 ``CREDIT[e]``, because credits of descriptors sent before a reset must not be
 counted twice. Software loads the credits only after the crossbar has drained
 or flushed the block's descriptors and returned their credits (integration
-notes). A count never exceeds 63; the crossbar must not return more credits
-than were loaded and spent.
+notes). A count never exceeds 63, and the crossbar must not return more
+credits than were loaded and spent. A load replaces the count whatever is
+returned or claimed in the same cycle. A credit returned in cycle t counts for
+grants processed from cycle t+2 on.
 
 Backlog events
 ~~~~~~~~~~~~~~
@@ -453,7 +466,10 @@ The slave takes 32-bit accesses (``HSIZE`` 010) aligned to a word. Any other
 size, a misaligned address or an unmapped address gets a two-cycle ERROR
 response, and a write is then dropped. ``HBURST`` and ``HPROT`` are ignored;
 each beat of a burst is a single access. ``HTRANS`` IDLE and BUSY get a
-zero-wait OKAY.
+zero-wait OKAY. Transfers complete in order, and a read returns the value of
+every write that completed before its data phase, including the write just
+ahead of it. A write to a read-only register completes with OKAY and changes
+nothing. A partition register number that is not listed below is unmapped.
 
 ``ahb_hreadyout`` is low during reset and stays low after ``rst_n`` rises until
 the map is initialised, so that an access in the first cycle after reset waits
@@ -693,3 +709,446 @@ between them.
    * - AHB address phase
      - ``cfg_valid`` of a write
      - t+2
+
+Floorplan
+---------
+
+The block is a strip of about 810 x 130 um, a little over 6:1, with the port
+parsers along its north edge and the crossbar along its south edge. The eight
+partitions stand in one row along the south edge, all in R0, with ``u_port0``
+at the west end. The top's own logic is placed in three regions:
+
+* W, at the west end, takes the 16 links and holds their buffers, the arbiter
+  and the upstream output.
+* C, between ``u_port3`` and ``u_port4``, holds the backlog sum, the combine
+  with its candidate copy, the epoch stamps, the age sweep and the map writes.
+  The top registers that this logic reads (``BL_THRESH``, ``AGE`` and
+  ``LINK_PATH``) and the eight partition reset registers are placed here too.
+* E, at the east end, holds the AHB-Lite slave, the configuration bus, the
+  reset synchronizer and the scan ports.
+
+A spine 12 um tall runs along the strip above the partitions and carries
+every east-west wire of the top. The spine and the gaps between neighbouring
+partitions are plain channels. They hold only wires and repeaters and are at
+most 12 um wide.
+
+::
+
+   +---+-----------------------------------------------------------------+---+
+   |   |                              spine                              |   |
+   |   +-----+-+-----+-+-----+-+-----+-----+-----+-+-----+-+-----+-+-----+   |
+   | W |  p0 |c|  p1 |c|  p2 |c|  p3 |  C  |  p4 |c|  p5 |c|  p6 |c|  p7 | E |
+   |   |     | |     | |     | |     |     |     | |     | |     | |     |   |
+   +---+-----+-+-----+-+-----+-+-----+-----+-----+-+-----+-+-----+-+-----+---+
+
+   p0 to p7: u_port0 to u_port7      c: plain channel
+
+Partitions route on M1 to M6. The top routes on M1 to M7, with M7 vertical,
+and its supply grid uses M8 and M9.
+
+Pins
+~~~~
+
+* The ``port_*`` pins of a partition are at the middle of its north edge, and
+  the top's ``port_*`` pins for that partition are on the die edge directly
+  above them. The ``xbar_*`` pins are placed the same way at the south edges,
+  so no north or south bus runs along the strip.
+* ``clk`` and ``rst_n`` are at the middle of the die's north edge, above C.
+* ``cong_*`` are on the west edge, and ``ahb_*`` and ``scan_*`` on the east
+  edge.
+* A partition's ``clk`` pin is at the middle of its north edge. Its ``bl_*``,
+  ``map_*``, ``cfg_*``, ``rst_n`` and scan pins are on the north edge to both
+  sides of the ``port_*`` group, where they meet the spine.
+
+Partition size
+~~~~~~~~~~~~~~
+
+We size the partition from its macros and an estimate of its cells at the
+starting utilization of 52%, which counts cells and macros in the core. The
+macro sizes come from the kit's LEF. The cell figures are estimates until the
+first synthesis.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Content
+     - Count
+     - Area (um²)
+   * - ``fakeregfile_64x64``, 8.36 x 28.0 um
+     - 10
+     - 2,341
+   * - ``fakeram7_256x32``, 8.36 x 42.0 um
+     - 1
+     - 351
+   * - scan flops, 0.36 um² each
+     - about 2,600
+     - about 950
+   * - other cells, about 0.075 um² on average
+     - about 21,400
+     - about 1,600
+   * - total
+     -
+     - about 5,240
+
+At 52% the core needs about 10,100 um². Its height is set by the two VOQ
+columns of four banks, 4 x 28 = 112 um (415 rows of 0.27 um), so the core is
+about 90 um wide. The outline adds 1.5 um at the north and south edges for
+the pins, which gives a partition of about 90 x 115 um.
+
+The macros stand in three columns:
+
+* The route table and both map banks form a west column of 42 + 28 + 28 =
+  98 um. They are mirrored (MY) so that their pins face east, toward the
+  intake and path select.
+* The eight VOQ banks form two columns of four at the east side, flush with
+  the north and south core edges. The inner column's pins face west, toward
+  the logic. The outer column's pins face a 5 um channel between the two
+  columns, and its wires cross the inner column on M6, the only free
+  horizontal layer over a macro. Over one 28 um bank M6 has 437 tracks at its
+  0.064 um pitch, about 360 after the power straps, against at most 208
+  signal pins of the bank.
+* The logic lies between them in a corridor about 55 um wide. The intake
+  enters at the middle of the north edge and the crossbar leaves at the middle
+  of the south edge, so both 48-bit buses run through the corridor and never
+  between macros.
+
+Die size
+~~~~~~~~
+
+The die is 1.5 um of margin, the 12 um spine, the 115 um partitions and 1.5 um
+of margin from north to south, so 130 um tall. Its width is the eight
+partitions, the three top regions and six channels:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Width (um)
+   * - eight partitions
+     - 720
+   * - W
+     - about 5
+   * - C
+     - about 58
+   * - E
+     - about 5
+   * - six channels between neighbouring partitions, about 3.5 um each
+     - about 21
+   * - die
+     - about 810
+
+The top regions are sized at 52% like the partition. We estimate the top's own
+logic at about 19,000 cells, about 8,000 of them registers. Most of those are
+in C: the candidate copy (256 groups x 4 candidates x 5 bits = 5,120) and the
+epoch stamps (1024 x 2 = 2,048). At the average areas above, C needs about
+6,600 um², which is about 58 um at the 115 um height below the spine. W and E
+hold about 1,500 and 1,800 cells and run the full height, so each needs about
+4 um plus the edge margin.
+
+Note that the requirement's estimate of 14,000 cells for the top would shrink
+C to about 18 um and widen the channels to about 10 um. The outline of 810 um
+therefore holds for either figure with every channel within 12 um, and the
+channels take up the difference. Every width here is set again from the first
+synthesis.
+
+Spine
+~~~~~
+
+The spine carries every wire between the top's regions and the partitions'
+north-side pins. The busiest cut is at the west edge of C:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Wires
+     - Count
+   * - ``bl_enq_*`` and ``bl_deq_*`` of ``u_port0`` to ``u_port3``
+     - 40
+   * - ``bl_level``
+     - 32
+   * - ``map_wr_*``, ``map_sw_*`` and ``map_now``
+     - 46
+   * - configuration request and the selects of ``u_port0`` to ``u_port3``
+     - 47
+   * - read return of ``u_port0`` to ``u_port3``
+     - 36
+   * - scan in and out of the eight chains through ``u_port0`` to ``u_port3``
+     - 16
+   * - link message into C and upstream message back to W
+     - 31
+   * - clock trunk, four partition resets and ``scan_en``
+     - 6
+   * - total
+     - 254
+
+In 12 um, M4 has 250 tracks at 0.048 um and M6 has 187 at 0.064 um. About 430
+remain after the via stacks that feed the repeater rows, so the busiest cut
+uses about 60% of them. M7 is vertical and M2 belongs to the repeater rows,
+so M4 and M6 carry every east-west wire. Were the registers that C reads
+placed in E, the cut at the east edge of C would carry about 80 more wires,
+about 300 in all. That would still fit, and is the reason they are placed in
+C.
+
+A repeated wire at the slow corner costs about 60 ps per 100 um on M6 and 73 ps
+on M4, from the kit's layer RC and the drive of an RVT ``BUFx4f``. We use
+65 ps per 100 um below, so half the strip (about 400 um) costs about 260 ps
+and the whole strip about 520 ps. These are estimates until the first placed
+top.
+
+Clocking
+--------
+
+The block has one clock, ``clk``, which also runs the AHB-Lite port. The SDC
+clock is named ``clk`` in both modes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Period
+     - ``scan_en``
+     - Setup uncertainty
+     - Hold uncertainty
+   * - ``func``
+     - 1.000 ns
+     - 0
+     - 30 ps
+     - 8 ps
+   * - ``shift``
+     - 10.0 ns
+     - 1
+     - 30 ps
+     - 8 ps
+
+The tree is built as follows:
+
+* ``clk`` enters at the middle of the north edge, above C. A balanced trunk
+  in the spine runs from there east and west to the ``clk`` pin of each
+  partition, at the middle of its north edge. The farthest pins (``u_port0``
+  and ``u_port7``) are about 360 um from the entry and the nearest about 75 um,
+  so the near branches are delayed to match. The trunk's insertion delay is
+  about 250 ps at the slow corner (estimate).
+* Each partition builds its own tree from its ``clk`` pin, and its timing view
+  gives that tree's insertion delay.
+* The top's own registers hang on branches of the trunk that are delayed to
+  match the partition's insertion delay. A path between a top register and a
+  partition register then sees the same clock arrival at both ends, apart from
+  OCV on the branches after they part. Flat timing across the hierarchy checks
+  every such path.
+* Every macro clock pin (``rclk``, ``wclk`` and the route table's ``clk``) has
+  its own ``clock_gate``, enabled by that port's read or write enable, so a
+  macro's clock runs only in the cycles in which it is accessed. Because the
+  gated clock reaches the macro one gate later than the registers that drive
+  its inputs, hold into the macros is checked at the fast corner with the
+  rest.
+* In shift mode ``scan_en`` opens every clock gate.
+
+Timing budgets
+--------------
+
+Setup is signed off at SS, 0.63 V and 100 C with OCV, and hold there and at FF.
+The top's ports have these external delays, for input and output alike, in
+``func`` mode. Each is counted from the mean arrival of ``clk`` at the
+registers that the port reaches, so the tree's insertion delay is not charged
+to it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Budget
+   * - ``port_*``
+     - north
+     - 400 ps
+   * - ``xbar_*``
+     - south
+     - 500 ps
+   * - ``cong_*``
+     - west
+     - 550 ps
+   * - ``ahb_*``
+     - east
+     - 450 ps
+   * - ``scan_*``
+     - east
+     - shift mode only
+
+Partition budgets
+~~~~~~~~~~~~~~~~~
+
+The partition's budgets are derived from the top's. All eight partitions share
+one hardened block, so each figure is taken at the farthest partition
+(``u_port0`` or ``u_port7``):
+
+* ``port_*`` and ``xbar_*``: the top's budget plus the top's wire and buffer
+  delay from its pin to the partition pin. The pins face each other across the
+  spine or the 1.5 um margin, so this is one port buffer (about 30 ps) and at
+  most 14 um of wire (about 10 ps).
+* Inputs from the top's registers (``bl_level``, ``map_*``, the configuration
+  request and ``rst_n``): the clock-to-output of the top register (about
+  95 ps) plus the spine wire to the farthest partition pin.
+* Outputs to the top's registers (``bl_*`` events and the read return): the
+  spine wire plus the top register's setup time (about 30 ps).
+* The spine wire is about 255 ps from C to the farthest partition pin (about
+  390 um) and about 520 ps from E to the west pins of ``u_port0`` (about
+  800 um).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition ports
+     - Direction
+     - Sum (ps)
+     - Budget
+   * - ``port_valid``, ``port_desc``
+     - input
+     - 400 + 40
+     - 440 ps
+   * - ``port_ready``, ``port_throttle``
+     - output
+     - 400 + 40
+     - 440 ps
+   * - ``xbar_gnt_valid``, ``xbar_gnt_queue``, ``xbar_credit``
+     - input
+     - 500 + 30
+     - 530 ps
+   * - ``xbar_req``, ``xbar_req_more``, ``xbar_desc_valid``, ``xbar_desc``
+     - output
+     - 500 + 30
+     - 530 ps
+   * - ``bl_level``, ``map_wr_*``, ``map_sw_*``, ``map_now``, ``rst_n``
+     - input
+     - 95 + 255
+     - 350 ps
+   * - ``bl_enq_valid``, ``bl_enq_egress``, ``bl_deq_valid``,
+       ``bl_deq_egress``
+     - output
+     - 255 + 30
+     - 290 ps
+   * - ``cfg_valid``, ``cfg_sel``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata``
+     - input
+     - 95 + 520
+     - 620 ps
+   * - ``cfg_rvalid``, ``cfg_rdata``
+     - output
+     - 520 + 30
+     - 550 ps
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     -
+     -
+     - shift mode only
+
+Every figure in this table is an estimate until flat timing of the first placed
+top gives the real wire delays, and the constraints are then corrected from
+it. The budgets leave out OCV on the trunk's branches after they part (5% of
+about 250 ps), which flat timing includes.
+
+The configuration request is the tightest input. Its 620 ps leave about 350 ps
+inside the partition, which is enough for the route-access decision that goes
+straight from ``cfg_valid`` into the ``port_ready`` register.
+
+Scan
+----
+
+The block has full scan with a mux-D scan flop for every register, apart from
+the two flops of the reset synchronizer, which need an asynchronous reset that
+no scan flop of the kit has.
+
+* Each partition has four chains, declared in its RTL as ``scan_in[3:0]`` and
+  ``scan_out[3:0]``. The chains are stitched by location after the first
+  placement and hold about 650 flops each (estimate).
+* The top joins neighbouring partitions' chains into 16 chains, which start
+  and end at ``scan_in[15:0]`` and ``scan_out[15:0]`` on the east edge. The
+  top's own registers are spread over the 16 chains so that the chains stay
+  close in length.
+* A lockup latch (``DLLx1_ASAP7_75t_R``, open while ``clk`` is low) is placed
+  at each crossing between partitions.
+* Every clock gate is an ``ICGx1_ASAP7_75t_R`` behind the ``clock_gate``
+  wrapper, with its ``SE`` pin on ``scan_en``.
+* ``scan_en`` gets its own buffer tree to every scan flop and clock gate. It is
+  0 in ``func`` mode and 1 in ``shift`` mode.
+* Shift runs at 100 MHz in ``shift`` mode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top chain k
+     - From ``scan_in[k]`` to ``scan_out[k]``
+   * - 0 to 3
+     - top registers, chain k of ``u_port0``, lockup latch, chain k of
+       ``u_port1``
+   * - 4 to 7
+     - top registers, chain k - 4 of ``u_port2``, lockup latch, chain k - 4
+       of ``u_port3``
+   * - 8 to 11
+     - top registers, chain k - 8 of ``u_port4``, lockup latch, chain k - 8
+       of ``u_port5``
+   * - 12 to 15
+     - top registers, chain k - 12 of ``u_port6``, lockup latch, chain
+       k - 12 of ``u_port7``
+
+A top chain then holds two partition chains and about 500 of the top's
+registers, about 1,800 flops in all (estimate), so one load takes about 18 us.
+The top's share is large because of the candidate copy and the epoch stamps.
+
+Power
+-----
+
+Each partition has its own grid: M1 and M2 rails along the rows, M5 and M6
+straps over the whole core, macros included, and supply pins on M6. The
+macros' supply pins are on M4, and the M5 straps that cross them connect to
+them.
+
+The top's grid is M8 and M9 over the whole die. M7 stripes and vias join it to
+the partitions' M6 pins and to the M6 straps of the top regions. Along the
+spine the repeater rows take their supply through short stacks under the M7
+stripes, and no M6 strap runs along it, so its M6 tracks stay free for
+signals.
+
+Supply enters from VDD and VSS bumps on M9, each rail on a 50 um grid, which
+sign-off takes as the power sources. This is an assumption about the chip's
+bump plan, and the integration notes repeat it.
+
+Static IR drop is at most 3% per rail. The drops of the two levels add, because
+a partition's cells see the drop of the top's grid and of their own, so the
+limit is split into at most 1.0% in the partition and 2.0% in the top.
+
+Sign-off adds 1.5 mW for every ``fakeregfile_64x64`` and 1.2 mW for every
+``fakeram7_256x32`` to the macro's Liberty power. The Liberty itself charges
+1.345 pJ on every edge of a macro clock pin whether the macro is accessed or
+not. An ungated register file would draw about 5.4 mW at 1 GHz on that alone,
+which would put about four times the planned current on the grid. Every macro
+clock is therefore gated by its enable (see `Clocking`_).
+
+Our estimate for one partition at full traffic:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Power (mW)
+   * - gated macro clocks, about five accesses per cycle at 2.69 pJ each
+     - 13.5
+   * - sign-off's macro figures, 10 x 1.5 + 1 x 1.2
+     - 16.2
+   * - cells and clock tree
+     - about 8
+   * - partition
+     - about 38
+
+With about 15 mW in the top the die comes to about 320 mW, or about 460 mA at
+0.7 V. A 50 um grid gives 32 to 48 bumps of each rail over the die, as the
+grid falls, so each carries 10 to 15 mA. These figures are estimates. The grids and the bump
+assumption are sized on a power run with the workload's activity after the
+first placement.
+
+Vt policy
+---------
+
+* Synthesis maps to RVT first.
+* LVT and then SLVT cells are used only where timing needs them, such as the
+  I2 loop and the next-pointer path.
+* SLVT cells are at most 35% of the standard cells of each level, counted
+  without fill, tap and decap cells. A project check counts them on the placed
+  and routed design.
