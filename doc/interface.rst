@@ -9,7 +9,7 @@ handshake rules, and the outcome wherever two requests can meet on one address
 or resource. Rules and numbers that the specification already states are
 referred to by its section titles and are not repeated here.
 
-Widths are given at ``NUM_CLASSES`` = 2. A signal "in cycle t" is the value
+Widths are given at ``NUM_CLASSES`` = 3. A signal "in cycle t" is the value
 sampled at the rising edge of ``clk`` that ends cycle t, as in the
 specification's Partition pipeline.
 
@@ -59,26 +59,26 @@ pins are placed.
      - north
      - bits 2i+1:2i: throttle code of partition i
    * - ``xbar_req``
-     - 256
+     - 384
      - output
      - south
-     - bit 32i+q: queue q of partition i has at least one unclaimed
+     - bit 48i+q: queue q of partition i has at least one unclaimed
        descriptor and its egress at least one unclaimed credit
    * - ``xbar_req_more``
-     - 256
+     - 384
      - output
      - south
-     - bit 32i+q: the same with at least two of each
+     - bit 48i+q: the same with at least two of each
    * - ``xbar_gnt_valid``
      - 8
      - input
      - south
      - bit i: a grant to partition i
    * - ``xbar_gnt_queue``
-     - 40
+     - 48
      - input
      - south
-     - bits 5i+4:5i: the granted queue of partition i
+     - bits 6i+5:6i: the granted queue of partition i
    * - ``xbar_desc_valid``
      - 8
      - output
@@ -366,12 +366,12 @@ top's logic.
      - north, side
      - outputs of the four chains
    * - ``xbar_req``
-     - 32
+     - 48
      - output
      - south, middle
      - bit q: request of queue q
    * - ``xbar_req_more``
-     - 32
+     - 48
      - output
      - south, middle
      - bit q: queue q can take a grant in consecutive cycles
@@ -381,7 +381,7 @@ top's logic.
      - south, middle
      - grant
    * - ``xbar_gnt_queue``
-     - 5
+     - 6
      - input
      - south, middle
      - granted queue, ``class * 16 + egress``

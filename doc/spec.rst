@@ -38,8 +38,10 @@ Levels and sizes
      - 11 each, 88 in all
 
 The sizing parameter is ``NUM_CLASSES`` in ``voq_pkg``, the traffic classes of
-each egress. It may be 1 to 3. The planned value is 2, which gives 16 x 2 = 32
-queues per partition. Throughput does not depend on it.
+each egress. It may be 1 to 3. The plan had 2. The first synthesis gave 10,520,
+12,495 and 14,377 cells at 1, 2 and 3 classes, so it is set to 3, the nearest to
+the partition's estimate of 24,000 cells, which gives 16 x 3 = 48 queues per
+partition. Throughput does not depend on it.
 
 Common names used below:
 
@@ -47,19 +49,19 @@ Common names used below:
    :header-rows: 1
 
    * - Name
-     - Value at ``NUM_CLASSES`` = 2
+     - Value at ``NUM_CLASSES`` = 3
      - Rule
    * - ``NUM_QUEUES``
-     - 32
+     - 48
      - 16 x ``NUM_CLASSES``
    * - ``QUEUE_BITS``
-     - 5
+     - 6
      - bits of a queue number
    * - ``NUM_SLOTS``
      - 512
      - descriptor slots of one partition
    * - storage
-     - 480
+     - 464
      - ``NUM_SLOTS`` - ``NUM_QUEUES`` (one reserved tail per queue)
 
 Descriptor
@@ -300,7 +302,7 @@ hold at the end of cycle t:
 * no route-table access was requested in cycle t, because its slot is the
   lookup slot of cycle t+2 (see `Configuration`_).
 
-With no dequeue, exactly 480 descriptors (at ``NUM_CLASSES`` = 2) are accepted
+With no dequeue, exactly 464 descriptors (at ``NUM_CLASSES`` = 3) are accepted
 after reset, less any that are dropped.
 
 Dequeue
@@ -613,7 +615,7 @@ Partition registers (k):
    * - 34
      - FREE
      - RO
-     - 480
+     - 464
      - [9:0] free slots
 
 Configuration bus

@@ -2,7 +2,7 @@
 package voq_pkg;
 
   // SIZING
-  localparam int NUM_CLASSES = 2;
+  localparam int NUM_CLASSES = 3;
   localparam int NUM_EGRESS  = 16;
   localparam int EGRESS_BITS = 4;
   localparam int NUM_QUEUES  = NUM_EGRESS * NUM_CLASSES;
