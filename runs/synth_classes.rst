@@ -33,9 +33,8 @@ macros' Liberty derated by 10%, and a 1000 ps clock with 30 ps of uncertainty.
 Each class adds about 1,900 cells and 470 registers: head, tail and count of
 16 queues, their request logic and the wider grant decode. No count reaches the
 estimate of 24,000 cells, so we set ``NUM_CLASSES`` to 3, the nearest. The
-estimate had counted the VOQ store as larger logic than the eight 64x64 banks
-leave outside the macros. Scan, the clock tree and hold repair at the macro pins
-will add to the figure, and the placed count is recorded with the placement
+logic is neither padded nor cut to reach the estimate. Scan, the clock tree and
+hold repair at the macro pins will add to the figure, and the placed count is recorded with the placement
 run. Throughput is one descriptor per cycle at every class count, because the
 queue count changes only the width of the request vectors.
 
