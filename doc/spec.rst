@@ -400,9 +400,11 @@ cycle from the buffers. A message is 12 bits:
 
 A message from link ``e`` is raised by the level of egress ``e`` with the hop
 table. Its path is ``LINK_PATH[e]``. The top keeps its own copy of every
-group's candidate egresses, written with the route table. The map entry
-(group, path) is written only when candidate ``LINK_PATH[e]`` of that group is
-valid and is egress ``e``. Other messages leave the map alone and are counted
+group's candidate egresses, written with the route table as a set of 16 bits
+per group. The map entry (group, path) is written only when egress ``e`` is a
+valid candidate of that group. The plane rule makes it candidate
+``LINK_PATH[e]``, as long as ``LINK_PATH`` is not changed after the route table
+is written. Other messages leave the map alone and are counted
 in ``MSG_IGNORED``, because a link outside the group's route must not overwrite
 the level that its own candidate reported. The new entry is the combined level
 with the timestamp ``map_now``.
