@@ -28,8 +28,8 @@ Levels and sizes
    * - Top
      - ``solstice_voq``
      - 1
-     - 14,000 cells of its own in the plan; about 19,000 with the candidate copy
-       and the epoch stamps (estimate)
+     - 14,000 cells of its own in the plan; 23,358 at the first synthesis, with
+       the candidate copy and the epoch stamps
      - none
    * - Partition
      - ``voq_port``
