@@ -1,0 +1,83 @@
+# TOOLS
+comma := ,
+space := $(subst ,, )
+SYNTH_EXE  := gatesyn
+LAYOUT_EXE := $(shell command -v laypnr)
+EQUIV_EXE  := eqcheck
+
+# SYNTHESIS
+# One script serves both levels. The top reads the partition as a black box.
+define synthesize
+	rm -rf $(@D) && mkdir -p $(@D)
+	SYNTH_TOP=$(1) SYNTH_OUT=$(@D) SYNTH_SDC=$(2) SYNTH_BLACKBOXES="$(3)" \
+	SYNTH_RTL="$(RTL)" SYNTH_LIBS="$(SLOW_LIBS)" SYNTH_MACRO_LIBS="$(MACRO_LIBS)" \
+	NUM_CORES=$(NUM_CORES) \
+	$(SYNTH_EXE) tools/synth.tcl > $(@D)/synth.log 2>&1 || (tail -40 $(@D)/synth.log; false)
+	grep -h "FLOW-040\|PROOF-001" $(@D)/synth.log || true
+	cat $(@D)/cell_counts.txt
+endef
+
+$(VOQ_PORT_NETLIST): $(BUILD)/voq_port/synth.inputs
+	$(call synthesize,voq_port,$(VOQ_PORT_SDC),)
+
+$(TOP_NETLIST): $(BUILD)/solstice_voq/synth.inputs
+	$(call synthesize,solstice_voq,$(TOP_SDC),voq_port)
+
+# LAYOUT
+# The flow scripts run on the layout tool in place of OpenROAD. The netlist and
+# constraints are put where the flow's own synthesis step would leave them.
+# Stages are called by their do- targets, which skip the flow's date checks,
+# because the content stamps above decide what is redone.
+ORFS_VOQ_PORT = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(abspath flow/voq_port/config.mk) \
+	WORK_HOME=$(abspath $(VOQ_PORT_ORFS)) \
+	OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(NUM_CORES)
+
+$(VOQ_PORT_RESULTS)/2_floorplan.def: $(BUILD)/voq_port/floorplan.inputs
+	mkdir -p $(VOQ_PORT_RESULTS)
+	cp $(VOQ_PORT_NETLIST) $(VOQ_PORT_RESULTS)/1_2_yosys.v
+	cp $(VOQ_PORT_SDC) $(VOQ_PORT_RESULTS)/1_2_yosys.sdc
+	$(ORFS_VOQ_PORT) do-1_synth do-floorplan
+
+$(VOQ_PORT_RESULTS)/3_3_place_gp.def: $(BUILD)/voq_port/place.inputs
+	$(ORFS_VOQ_PORT) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+$(VOQ_PORT_RESULTS)/3_5_place_dp.def: $(VOQ_PORT_RESULTS)/3_3_place_gp.def
+	$(ORFS_VOQ_PORT) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	head -10 $(VOQ_PORT_REPORTS)/3_placed_timing.rpt
+
+# EQUIVALENCE
+# The checker refuses paths through links and inputs in its own folder, so it
+# runs in the real build folder with its inputs one level below. Scan is held
+# off and the scan outputs are taken off both sides. Where the reference holds
+# values that the RTL leaves open (reads past the end of a table of 48 queues,
+# say), an x of the reference may take any value.
+
+$(VOQ_PORT_EQ)/passed: $(VOQ_PORT_RESULTS)/$(VOQ_PORT_EQ_STAGE).def $(VOQ_PORT_NETLIST) tools/remove_ports.tcl
+	rm -rf $(VOQ_PORT_EQ) && mkdir -p $(VOQ_PORT_EQ)/inputs
+	$(SYNTH_EXE) ref --top voq_port $(addprefix --lib ,$(SLOW_LIBS) $(MACRO_LIBS)) \
+		--remove-port scan_out --findings $(VOQ_PORT_EQ)/inputs/reference.findings \
+		-o $(VOQ_PORT_EQ)/inputs/reference.v $(RTL) > $(VOQ_PORT_EQ)/reference.log 2>&1
+	tclsh tools/remove_ports.tcl scan_out < $(VOQ_PORT_RESULTS)/$(VOQ_PORT_EQ_STAGE).v \
+		> $(VOQ_PORT_EQ)/inputs/layout.v
+	cp -r $(dir $(VOQ_PORT_NETLIST))stages $(VOQ_PORT_EQ)/inputs/stages
+	printf '%s\n' \
+		"input_paths:" \
+		"  - ['inputs/reference.v', 'inputs/reference.v.boxes']" \
+		"  - ['inputs/layout.v', 'inputs/reference.v.boxes']" \
+		"verilog_design1_top: 'voq_port'" \
+		"verilog_design2_top: 'voq_port'" \
+		"liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(SLOW_LIBS) $(MACRO_LIBS),'$(realpath $(lib))'))]" \
+		"mode: replace" \
+		"golden_x: $$(grep -qE '^(x|undriven|full_case|parallel_case) ' \
+			$(VOQ_PORT_EQ)/inputs/reference.findings && echo dont_care || echo free)" \
+		"coarse_cells: true" \
+		"clock: ['clk']" \
+		"constants: {scan_en: 0}" \
+		"hints: ['inputs/stages']" \
+		"threads: $(NUM_CORES)" \
+		"budget_wall_s: 1800" > $(VOQ_PORT_EQ)/job.yaml
+	cd -P $(VOQ_PORT_EQ) && $(EQUIV_EXE) --config job.yaml > check.log 2>&1 \
+		|| (tail -30 check.log; false)
+	grep -h "Verdict" $(VOQ_PORT_EQ)/check.log
+	touch $@
