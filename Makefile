@@ -1,0 +1,124 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+BUILD     := build
+NUM_CORES ?= 6
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
+.PHONY: all
+all: place-voq_port eq-voq_port image-voq_port synth-solstice_voq
+
+# CONTENT STAMPS
+# A stamp lists the checksums of its inputs and is rewritten only when they
+# differ, so stages redo when the content of an input changes, not its date.
+define content_stamp
+	@mkdir -p $(@D)
+	@sha256sum $(sort $^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# KIT
+KIT       := $(BUILD)/kit/asap7
+KIT_STAMP := $(BUILD)/kit/asap7.sha256
+
+.PHONY: kit
+kit: $(KIT_STAMP)
+
+# The manifest moves only when the kit's content does, so a rerun of the set-up
+# that copies the same files leaves later stages alone.
+$(KIT_STAMP): $(BUILD)/kit/setup.done
+	@test -f $@ || ./flow/kit_setup.sh $(BUILD)/kit
+
+$(BUILD)/kit/setup.done: flow/kit_setup.sh
+	./flow/kit_setup.sh $(BUILD)/kit
+	touch $@
+
+SLOW_LIBS  = $(foreach vt,RVT LVT SLVT,$(foreach group,SIMPLE INVBUF AO OA SEQ,\
+             $(wildcard $(KIT)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*)))
+MACRO_LIBS = $(KIT)/lib/NLDM/fakeregfile_64x64.lib $(KIT)/lib/NLDM/fakeram7_256x32.lib
+
+# SOURCES
+# Both levels read every RTL file, and synthesis keeps what the named top uses.
+RTL := rtl/voq_pkg.sv $(filter-out rtl/voq_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+
+# Until the constraints of a level are written, synthesis and layout use a
+# clock-only file.
+VOQ_PORT_SDC := $(or $(wildcard flow/constraints/voq_port.sdc),$(BUILD)/voq_port/clock_only.sdc)
+TOP_SDC      := $(or $(wildcard flow/constraints/solstice_voq.sdc),$(BUILD)/solstice_voq/clock_only.sdc)
+
+$(BUILD)/%/clock_only.sdc:
+	@mkdir -p $(@D)
+	printf '%s\n' \
+		'create_clock -name clk -period 1000 [get_ports clk]' \
+		'set_clock_uncertainty -setup 30 [get_clocks clk]' \
+		'set_clock_uncertainty -hold 8 [get_clocks clk]' > $@
+
+# SYNTHESIS
+VOQ_PORT_NETLIST := $(BUILD)/voq_port/synth/voq_port.v
+TOP_NETLIST      := $(BUILD)/solstice_voq/synth/solstice_voq.v
+
+.PHONY: synth-voq_port synth-solstice_voq
+synth-voq_port: $(VOQ_PORT_NETLIST)
+synth-solstice_voq: $(TOP_NETLIST)
+
+$(BUILD)/voq_port/synth.inputs: $(RTL) $(VOQ_PORT_SDC) tools/synth.tcl $(KIT_STAMP)
+	$(content_stamp)
+
+$(BUILD)/solstice_voq/synth.inputs: $(RTL) $(TOP_SDC) tools/synth.tcl $(KIT_STAMP)
+	$(content_stamp)
+
+# PARTITION LAYOUT
+VOQ_PORT_ORFS    := $(BUILD)/voq_port/orfs
+VOQ_PORT_RESULTS := $(VOQ_PORT_ORFS)/results/asap7/voq_port/base
+VOQ_PORT_REPORTS := $(VOQ_PORT_ORFS)/reports/asap7/voq_port/base
+
+VOQ_PORT_FLOORPLAN_FILES := $(addprefix flow/voq_port/,config.mk scan_swap.tcl macro_place.tcl \
+	pins.tcl tapcell.tcl pdn.tcl save_floorplan.tcl)
+VOQ_PORT_PLACE_FILES := $(addprefix flow/voq_port/,scan_stitch.tcl save_global_place.tcl \
+	save_detail_place.tcl)
+
+$(BUILD)/voq_port/floorplan.inputs: $(VOQ_PORT_NETLIST) $(VOQ_PORT_SDC) $(VOQ_PORT_FLOORPLAN_FILES) $(KIT_STAMP)
+	$(content_stamp)
+
+# Placement reads the floorplan's database and constraints, so both are
+# stamped with the settings and the placement hooks.
+$(BUILD)/voq_port/place.inputs: $(VOQ_PORT_RESULTS)/2_floorplan.def $(VOQ_PORT_RESULTS)/2_floorplan.sdc \
+		$(VOQ_PORT_PLACE_FILES) flow/voq_port/config.mk $(KIT_STAMP)
+	$(content_stamp)
+
+$(VOQ_PORT_RESULTS)/2_floorplan.sdc: $(VOQ_PORT_RESULTS)/2_floorplan.def ;
+
+# The netlist proved equal to the RTL is the last one of the flow that CI runs,
+# after global placement, unless another stage is named.
+VOQ_PORT_EQ_STAGE ?= 3_3_place_gp
+VOQ_PORT_EQ := $(BUILD)/voq_port/equivalence/$(VOQ_PORT_EQ_STAGE)
+
+.PHONY: floorplan-voq_port gpl-voq_port place-voq_port eq-voq_port ci-voq_port
+floorplan-voq_port: $(VOQ_PORT_RESULTS)/2_floorplan.def
+gpl-voq_port: $(VOQ_PORT_RESULTS)/3_3_place_gp.def
+place-voq_port: $(VOQ_PORT_RESULTS)/3_5_place_dp.def
+eq-voq_port: $(VOQ_PORT_EQ)/passed
+ci-voq_port: gpl-voq_port eq-voq_port
+
+# PICTURES
+.PHONY: image-voq_port
+image-voq_port: doc/images/voq_port_placed.png
+
+# The picture is drawn by OpenROAD's own viewer and reduced to 16 colours.
+doc/images/voq_port_placed.png: $(VOQ_PORT_RESULTS)/3_5_place_dp.def flow/save_image.tcl
+	@mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$< IMAGE_PNG=$(BUILD)/voq_port/placed.png \
+	IMAGE_LEFS="$(KIT)/lef/asap7_tech_1x_201209.lef $(wildcard $(KIT)/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
+		$(KIT)/lef/fakeregfile_64x64.lef $(KIT)/lef/fakeram7_256x32.lef" \
+		openroad -no_init -exit flow/save_image.tcl > $(BUILD)/voq_port/image.log 2>&1
+	magick $(BUILD)/voq_port/placed.png -colors 16 $@
+
+.PHONY: clean
+clean:
+	rm -rf $(BUILD)/kit $(BUILD)/voq_port $(BUILD)/solstice_voq
+
+include tools/tools.mk
+-include checks/checks.mk

@@ -1,0 +1,50 @@
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))../..)
+VOQ_PORT_FLOW := $(PROJECT_DIR)/flow/voq_port
+
+export DESIGN_NAME  = voq_port
+export PLATFORM     = asap7
+export PLATFORM_DIR = $(PROJECT_DIR)/build/kit/asap7
+
+# SYNTHESIS RESULT
+export SYNTH_NETLIST_FILES = $(PROJECT_DIR)/build/voq_port/synth/voq_port.v
+export SDC_FILE = $(firstword $(wildcard $(PROJECT_DIR)/flow/constraints/voq_port.sdc) \
+                             $(PROJECT_DIR)/build/voq_port/clock_only.sdc)
+
+# LIBRARIES
+export CORNER       = WC
+export ASAP7_USE_VT = RVT LVT SLVT
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
+
+# The platform sets this list outright, so it is overridden here. Clock gates
+# stay ICGx1 as instantiated, and DFFHQx4 has no scan twin.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFL* SDFL*
+
+# FLOORPLAN
+# The core is 416 rows high, the least that holds a VOQ column of four banks on
+# the pin grid, and 1544 sites wide, for 52% utilization counting the cells
+# after the scan swap, the taps and the eleven macros.
+export DIE_AREA  = 0 0 85.536 114.48
+export CORE_AREA = 1.08 1.08 84.456 113.4
+
+export POST_FLOORPLAN_TCL  = $(VOQ_PORT_FLOW)/scan_swap.tcl
+export IO_CONSTRAINTS      = $(VOQ_PORT_FLOW)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(VOQ_PORT_FLOW)/macro_place.tcl
+export MACRO_ROWS_HALO_X   = 2.5
+export MACRO_ROWS_HALO_Y   = 0.54
+export TAPCELL_TCL         = $(VOQ_PORT_FLOW)/tapcell.tcl
+export PDN_TCL             = $(VOQ_PORT_FLOW)/pdn.tcl
+export POST_PDN_TCL        = $(VOQ_PORT_FLOW)/save_floorplan.tcl
+
+# ROUTING LAYERS
+export MIN_ROUTING_LAYER     = M2
+export MAX_ROUTING_LAYER     = M6
+export MIN_CLK_ROUTING_LAYER = M4
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+
+# PLACEMENT
+export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(VOQ_PORT_FLOW)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL         = $(VOQ_PORT_FLOW)/save_global_place.tcl
+export POST_DETAIL_PLACE_TCL         = $(VOQ_PORT_FLOW)/save_detail_place.tcl
