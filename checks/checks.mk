@@ -1,0 +1,88 @@
+# OWN CHECKS AND CI
+CHECK_PYTHON ?= python3
+SIGNOFF      ?= signoff
+SIGNOFF_JOBS ?= 2
+
+CHECK_LEFS = $(KIT)/lef/asap7_tech_1x_201209.lef $(wildcard $(KIT)/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
+             $(KIT)/lef/fakeregfile_64x64.lef $(KIT)/lef/fakeram7_256x32.lef
+VOQ_PORT_PLACED_DEF    = $(VOQ_PORT_RESULTS)/3_5_place_dp.def
+VOQ_PORT_FLOORPLAN_DEF = $(VOQ_PORT_RESULTS)/2_floorplan.def
+TOP_RESULTS           ?= $(BUILD)/solstice_voq/orfs/results/asap7/solstice_voq/base
+TOP_FLOORPLAN_DEF      = $(TOP_RESULTS)/2_floorplan.def
+PARTITION_LEF         ?= $(BUILD)/solstice_voq/views/voq_port.lef
+
+# SIGN-OFF
+# The checks take what is already built, so that a failed build earlier in a
+# CI run is not started again here.
+SIGNOFF_LEVELS := voq_port solstice_voq
+
+.PHONY: $(addprefix signoff-bench-,$(SIGNOFF_LEVELS)) signoff-early-voq_port signoff-early-solstice_voq
+
+$(addprefix signoff-bench-,$(SIGNOFF_LEVELS)): signoff-bench-%:
+	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$*.bench
+
+signoff-early-voq_port:
+	$(SIGNOFF) run signoff/voq_port.toml --early $(VOQ_PORT_PLACED_DEF) -j $(SIGNOFF_JOBS)
+
+signoff-early-solstice_voq:
+	$(SIGNOFF) run signoff/solstice_voq.toml --early $(TOP_NETLIST) -j $(SIGNOFF_JOBS)
+
+# PROJECT CHECKS
+# A miss stands open while signoff/pending lists the check's key.
+.PHONY: check-withdrawn check-slvt-voq_port check-placed-voq_port check-channels
+
+check-withdrawn:
+	checks/own_check.sh withdrawn_macro -- $(CHECK_PYTHON) checks/withdrawn_macro.py $(BUILD)/
+
+check-slvt-voq_port:
+	checks/own_check.sh slvt_share_voq_port -- $(CHECK_PYTHON) checks/slvt_share.py $(VOQ_PORT_PLACED_DEF)
+
+check-placed-voq_port:
+	checks/own_check.sh placed_design_voq_port -- $(CHECK_PYTHON) checks/placed_design.py --level voq_port \
+		--def $(VOQ_PORT_PLACED_DEF) --floorplan $(VOQ_PORT_FLOORPLAN_DEF) --config flow/voq_port/config.mk \
+		--lef $(CHECK_LEFS)
+
+check-channels:
+	checks/own_check.sh channel_widths -- $(CHECK_PYTHON) checks/channel_widths.py --def $(TOP_FLOORPLAN_DEF) \
+		--config flow/solstice_voq/config.mk --lef $(PARTITION_LEF)
+
+# BAD INPUTS
+# Each check must fail on its bad input in tests/cases and on a missing input.
+BAD_CASES  := tests/cases
+PLATFORM_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+                $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+                $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef \
+                $(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x32.lef
+PLACED_CASE = --level voq_port --config $(BAD_CASES)/checks_placed_design/config.mk --lef $(PLATFORM_LEFS)
+CHANNEL_CASE = --config $(BAD_CASES)/checks_channel_widths/config.mk --lef $(BAD_CASES)/checks_channel_widths/voq_port.lef
+
+.PHONY: check-bad-inputs
+check-bad-inputs:
+	checks/expect_failure.sh "name the withdrawn fakeregfile_128x64" -- \
+		$(CHECK_PYTHON) checks/withdrawn_macro.py $(BAD_CASES)/checks_withdrawn_macro
+	checks/expect_failure.sh "is not a folder" -- \
+		$(CHECK_PYTHON) checks/withdrawn_macro.py $(BAD_CASES)/checks_missing
+	checks/expect_failure.sh "SLVT share 50.0% is above 35%" -- \
+		$(CHECK_PYTHON) checks/slvt_share.py $(BAD_CASES)/checks_slvt_share/path_select.v
+	checks/expect_failure.sh "cannot read" -- \
+		$(CHECK_PYTHON) checks/slvt_share.py $(BAD_CASES)/checks_missing/placed.def
+	checks/expect_failure.sh "FAIL  utilization" "FAIL  keep-outs" "FAIL  pin sides" \
+		"FAIL  macro orientation" "FAIL  scan chains" "FAIL  routing layers" -- \
+		$(CHECK_PYTHON) checks/placed_design.py $(PLACED_CASE) --def $(BAD_CASES)/checks_placed_design/placed.def
+	checks/expect_failure.sh "cannot read" -- \
+		$(CHECK_PYTHON) checks/placed_design.py $(PLACED_CASE) --def $(BAD_CASES)/checks_missing/placed.def
+	checks/expect_failure.sh "u_port5 to u_port6 is 20.00 um wide" -- \
+		$(CHECK_PYTHON) checks/channel_widths.py $(CHANNEL_CASE) --def $(BAD_CASES)/checks_channel_widths/floorplan.def
+	checks/expect_failure.sh "cannot read" -- \
+		$(CHECK_PYTHON) checks/channel_widths.py $(CHANNEL_CASE) --def $(BAD_CASES)/checks_missing/floorplan.def
+
+# CI
+# The partition is built through placement and proved equal to its RTL. The
+# top is checked on its synthesized netlist, because CI does not place it.
+CI_STEPS := kit signoff-bench-voq_port signoff-bench-solstice_voq check-bad-inputs \
+            place-voq_port eq-voq_port signoff-early-voq_port check-placed-voq_port check-slvt-voq_port \
+            synth-solstice_voq signoff-early-solstice_voq check-withdrawn
+
+.PHONY: ci
+ci:
+	@MAKE="$(MAKE)" checks/run_steps.sh $(BUILD)/checks/ci $(CI_STEPS)

@@ -1,0 +1,6 @@
+export DESIGN_NAME = voq_port
+export CORE_AREA = 1.08 1.08 81.972 113.13
+export MACRO_ROWS_HALO_X = 2.5
+export MACRO_ROWS_HALO_Y = 0.54
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
