@@ -351,8 +351,9 @@ module solstice_voq
   );
 
   // SCAN
-  // Chain 2i+h runs through chains 2h and 2h+1 of partition i. Layout stitches
-  // the top's own registers and lockup latches in and drives scan_out.
+  // Chain 4j+c runs through chain c of u_port<2j> and then chain c of
+  // u_port<2j+1>. Layout stitches the top's own registers and the lockup
+  // latches in and drives scan_out.
   /* verilator lint_off UNUSEDSIGNAL */
   logic [31:0] chain_out;
   /* verilator lint_on UNUSEDSIGNAL */
@@ -395,7 +396,7 @@ module solstice_voq
     .cfg_rvalid      (cfg_rvalid[0]),
     .cfg_rdata       (cfg_rdata[7:0]),
     .scan_en         (scan_en),
-    .scan_in         ({chain_out[2], scan_in[1], chain_out[0], scan_in[0]}),
+    .scan_in         (scan_in[3:0]),
     .scan_out        (chain_out[3:0])
   );
 
@@ -434,7 +435,7 @@ module solstice_voq
     .cfg_rvalid      (cfg_rvalid[1]),
     .cfg_rdata       (cfg_rdata[15:8]),
     .scan_en         (scan_en),
-    .scan_in         ({chain_out[6], scan_in[3], chain_out[4], scan_in[2]}),
+    .scan_in         (chain_out[3:0]),
     .scan_out        (chain_out[7:4])
   );
 
@@ -473,7 +474,7 @@ module solstice_voq
     .cfg_rvalid      (cfg_rvalid[2]),
     .cfg_rdata       (cfg_rdata[23:16]),
     .scan_en         (scan_en),
-    .scan_in         ({chain_out[10], scan_in[5], chain_out[8], scan_in[4]}),
+    .scan_in         (scan_in[7:4]),
     .scan_out        (chain_out[11:8])
   );
 
@@ -512,7 +513,7 @@ module solstice_voq
     .cfg_rvalid      (cfg_rvalid[3]),
     .cfg_rdata       (cfg_rdata[31:24]),
     .scan_en         (scan_en),
-    .scan_in         ({chain_out[14], scan_in[7], chain_out[12], scan_in[6]}),
+    .scan_in         (chain_out[11:8]),
     .scan_out        (chain_out[15:12])
   );
 
@@ -551,7 +552,7 @@ module solstice_voq
     .cfg_rvalid      (cfg_rvalid[4]),
     .cfg_rdata       (cfg_rdata[39:32]),
     .scan_en         (scan_en),
-    .scan_in         ({chain_out[18], scan_in[9], chain_out[16], scan_in[8]}),
+    .scan_in         (scan_in[11:8]),
     .scan_out        (chain_out[19:16])
   );
 
@@ -590,7 +591,7 @@ module solstice_voq
     .cfg_rvalid      (cfg_rvalid[5]),
     .cfg_rdata       (cfg_rdata[47:40]),
     .scan_en         (scan_en),
-    .scan_in         ({chain_out[22], scan_in[11], chain_out[20], scan_in[10]}),
+    .scan_in         (chain_out[19:16]),
     .scan_out        (chain_out[23:20])
   );
 
@@ -629,7 +630,7 @@ module solstice_voq
     .cfg_rvalid      (cfg_rvalid[6]),
     .cfg_rdata       (cfg_rdata[55:48]),
     .scan_en         (scan_en),
-    .scan_in         ({chain_out[26], scan_in[13], chain_out[24], scan_in[12]}),
+    .scan_in         (scan_in[15:12]),
     .scan_out        (chain_out[27:24])
   );
 
@@ -668,7 +669,7 @@ module solstice_voq
     .cfg_rvalid      (cfg_rvalid[7]),
     .cfg_rdata       (cfg_rdata[63:56]),
     .scan_en         (scan_en),
-    .scan_in         ({chain_out[30], scan_in[15], chain_out[28], scan_in[14]}),
+    .scan_in         (chain_out[27:24]),
     .scan_out        (chain_out[31:28])
   );
 
