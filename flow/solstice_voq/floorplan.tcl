@@ -1,0 +1,255 @@
+set block [ord::get_db_block]
+
+proc dbu {microns} {
+  return [ord::microns_to_dbu $microns]
+}
+
+proc um {value} {
+  return [format %.3f [ord::dbu_to_microns $value]]
+}
+
+# OUTLINE
+set core [$block getCoreArea]
+set core_x0 [$core xMin]
+set core_y0 [$core yMin]
+set core_x1 [$core xMax]
+set core_y1 [$core yMax]
+set die_y1 [[$block getDieArea] yMax]
+
+set west_width [dbu $::env(TOP_WEST_WIDTH)]
+set centre_width [dbu $::env(TOP_CENTRE_WIDTH)]
+set east_width [dbu $::env(TOP_EAST_WIDTH)]
+set channel_width [dbu $::env(TOP_CHANNEL_WIDTH)]
+set halo [dbu $::env(TOP_HALO)]
+
+# Partition origins go on a column grid common to the placement sites and the
+# M5 tracks, so that every partition pin lies on a top-level M5 track.
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set m5_pitch [[[ord::get_db_tech] findLayer M5] getPitch]
+set column_grid $site_width
+while {$column_grid % $m5_pitch != 0} {
+  incr column_grid $site_width
+}
+
+proc snap_up {x grid} {
+  return [expr {(($x + $grid - 1) / $grid) * $grid}]
+}
+
+# PARTITIONS
+set partition_names {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $::env(TOP_PARTITION_CELL)} {
+    lappend partition_names [$inst getName]
+  }
+}
+set partition_names [lsort -dictionary $partition_names]
+if {[llength $partition_names] != 8} {
+  error "expected 8 instances of $::env(TOP_PARTITION_CELL), found [llength $partition_names]"
+}
+
+set partition_master [[$block findInst [lindex $partition_names 0]] getMaster]
+set partition_width [$partition_master getWidth]
+set partition_height [$partition_master getHeight]
+set partition_top [expr {$core_y0 + $partition_height}]
+
+set west_x1 [expr {$core_x0 + $west_width}]
+set x [expr {$west_x1 + $halo}]
+foreach name $partition_names {
+  if {$name eq [lindex $partition_names 4]} {
+    set centre_x0 [expr {$x - $channel_width + $halo}]
+    set centre_x1 [expr {$centre_x0 + $centre_width}]
+    set x [expr {$centre_x1 + $halo}]
+  }
+  set x [snap_up $x $column_grid]
+  lappend partition_x $x
+  set inst [$block findInst $name]
+  $inst setOrient R0
+  $inst setOrigin $x $core_y0
+  $inst setPlacementStatus FIRM
+  puts "Partition $name at ([um $x], [um $core_y0])"
+  set x [expr {$x + $partition_width + $channel_width}]
+}
+set east_x0 [expr {$x - $channel_width + $halo}]
+
+# The east region takes what is left of the core. A partition outline other
+# than the one the die was sized for shows up here.
+set east_actual [expr {$core_x1 - $east_x0}]
+if {abs($east_actual - $east_width) > $column_grid} {
+  set die_width [expr {[[$block getDieArea] xMax] + $east_width - $east_actual}]
+  error "east region is [um $east_actual] um wide, not $::env(TOP_EAST_WIDTH);\
+    the die must be [um $die_width] um wide for this partition outline"
+}
+
+# Snapping to the column grid widens the channels a little.
+set widest_channel 0
+foreach left {0 1 2 4 5 6} {
+  set gap [expr {[lindex $partition_x $left+1] - [lindex $partition_x $left] - $partition_width}]
+  set widest_channel [expr {max($widest_channel, $gap)}]
+}
+set spine_height [expr {$die_y1 - $partition_top}]
+foreach {label width} [list spine $spine_height channel $widest_channel] {
+  if {$width > [dbu 12.0]} {
+    error "$label is [um $width] um wide, above the 12 um limit of a plain channel"
+  }
+}
+
+# PINS
+source [file join [file dirname [info script]] pins.tcl]
+
+# REGIONS
+# Each module of the top goes to the region of its part of the data flow.
+# The candidate copy stands with the link intake, because all 16 link heads
+# look up their group in it within one cycle. The register file stands with
+# the AHB-Lite slave: a write arrives 450 ps into the cycle and must land
+# within it, while the centre reads the registers from their outputs. The
+# partition reset registers stand in the centre, at the same reach from
+# every partition.
+set region_modules {
+  west   {u_link_intake u_candidate_table u_upstream_forward}
+  centre {u_backlog_sum u_msg_combine u_map_time u_age_sweep u_reset_distribution}
+  east   {u_ahb_slave u_top_registers u_config_master u_reset_sync}
+}
+set region_boxes [dict create \
+  west   [list $core_x0 $core_y0 $west_x1 $core_y1] \
+  centre [list $centre_x0 $core_y0 $centre_x1 $partition_top] \
+  east   [list $east_x0 $core_y0 $core_x1 $core_y1]]
+
+foreach region_name [dict keys $region_boxes] {
+  set region [odb::dbRegion_create $block $region_name]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region {*}[dict get $region_boxes $region_name]
+  dict set groups $region_name [odb::dbGroup_create $region $region_name]
+  dict set cell_area $region_name 0
+  dict set cell_count $region_name 0
+}
+
+set cells {}
+set region_of [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    continue
+  }
+  lappend cells $inst
+  set module [lindex [split [string map {\\ ""} [$inst getName]] "./"] 0]
+  foreach {region_name modules} $region_modules {
+    if {$module in $modules} {
+      dict set region_of $inst $region_name
+    }
+  }
+}
+set named [dict size $region_of]
+
+# Synthesis names each cell after its module, but the glue logic of the top
+# module itself has no module to name. Each glue gate is set along the strip
+# at the mean position of what it is wired to (named cells at the middle of
+# their region, pins and partition pins where they stand), over and over until
+# the positions settle, and joins the region nearest to it. Wide nets (clock,
+# resets, broadcasts) are left out.
+set position [dict create]
+dict for {inst region_name} $region_of {
+  lassign [dict get $region_boxes $region_name] x0 y0 x1 y1
+  dict set position $inst [expr {($x0 + $x1) / 2.0}]
+}
+set glue {}
+foreach inst $cells {
+  if {![dict exists $region_of $inst]} {
+    lappend glue $inst
+    dict set position $inst [expr {($core_x0 + $core_x1) / 2.0}]
+  }
+}
+
+set neighbours [dict create]
+foreach net [$block getNets] {
+  set members {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} {
+      set box [$iterm getBBox]
+      dict set position $iterm [expr {([$box xMin] + [$box xMax]) / 2.0}]
+      lappend members $iterm
+    } else {
+      lappend members $inst
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    dict set position $bterm [expr {([$box xMin] + [$box xMax]) / 2.0}]
+    lappend members $bterm
+  }
+  if {[llength $members] < 2 || [llength $members] > 64} {
+    continue
+  }
+  foreach member $members {
+    if {![dict exists $region_of $member]} {
+      dict lappend neighbours $member {*}[lsearch -all -inline -not -exact $members $member]
+    }
+  }
+}
+
+for {set pass 0} {$pass < 50} {incr pass} {
+  foreach inst $glue {
+    if {[dict exists $neighbours $inst]} {
+      set others [dict get $neighbours $inst]
+      set sum 0.0
+      foreach other $others {
+        set sum [expr {$sum + [dict get $position $other]}]
+      }
+      dict set position $inst [expr {$sum / [llength $others]}]
+    }
+  }
+}
+
+foreach inst $glue {
+  set x [dict get $position $inst]
+  set nearest_distance Inf
+  dict for {region_name box} $region_boxes {
+    lassign $box x0 y0 x1 y1
+    set distance [expr {max($x0 - $x, $x - $x1, 0)}]
+    if {$distance < $nearest_distance} {
+      set nearest_distance $distance
+      dict set region_of $inst $region_name
+    }
+  }
+}
+
+# Flops count at the area of their scan twins, so that the outline holds once
+# scan is inserted.
+proc sized_area {master} {
+  if {[regexp {^DFFHQNx([0-9])_ASAP7_75t_(R|L|SL)$} [$master getName] -> drive flavour]} {
+    set twin [[ord::get_db] findMaster SDFHx${drive}_ASAP7_75t_$flavour]
+    if {$twin ne "NULL"} {
+      set master $twin
+    }
+  }
+  return [expr {[$master getWidth] * [$master getHeight]}]
+}
+
+foreach inst $cells {
+  set region_name [dict get $region_of $inst]
+  [dict get $groups $region_name] addInst $inst
+  dict incr cell_count $region_name
+  dict incr cell_area $region_name [sized_area [$inst getMaster]]
+}
+puts "Region members: $named by module name, [llength $glue] of the top's glue by position"
+
+# Utilization against the target
+foreach region_name [dict keys $region_boxes] {
+  lassign [dict get $region_boxes $region_name] x0 y0 x1 y1
+  set box_area [expr {double($x1 - $x0) * ($y1 - $y0)}]
+  set area [dict get $cell_area $region_name]
+  set target_width [expr {$area / ($::env(TOP_UTILIZATION) * ($y1 - $y0))}]
+  puts [format "Region %-6s %6d cells %9.1f um2 in %7.3f x %7.3f um: utilization %.3f, %.3f um wide at %.2f" \
+    $region_name [dict get $cell_count $region_name] [expr {$area / 1e6}] \
+    [um [expr {$x1 - $x0}]] [um [expr {$y1 - $y0}]] [expr {$area / $box_area}] \
+    [um [expr {round($target_width)}]] $::env(TOP_UTILIZATION)]
+}
+
+# PLAIN CHANNELS
+# Every cell of the netlist belongs to a region, so the only cells that reach
+# the spine are the repeaters and clock buffers that the placer, repair and
+# tree steps add, which join no region. The spine is left without a blockage:
+# under a soft one, global placement found no room for the buffers it adds
+# itself and spilled them over the partitions. The channels between
+# partitions and the halos have no rows, so no cell can stand there.
+puts "Spine [um $spine_height] um, channels up to [um $widest_channel] um, halo [um $halo] um"
+
