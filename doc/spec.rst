@@ -717,21 +717,23 @@ between them.
 Floorplan
 ---------
 
-The block is a strip of about 810 x 130 um, a little over 6:1, with the port
+The block is a strip of 784.3 x 127.4 um, a little over 6:1, with the port
 parsers along its north edge and the crossbar along its south edge. The eight
 partitions stand in one row along the south edge, all in R0, with ``u_port0``
-at the west end. The top's own logic is placed in three regions:
+at the west end. The top's own logic is placed in three fenced regions:
 
-* W, at the west end, takes the 16 links and holds their buffers, the arbiter
-  and the upstream output.
-* C, between ``u_port3`` and ``u_port4``, holds the backlog sum, the combine
-  with its candidate copy, the epoch stamps, the age sweep and the map writes.
-  The top registers that this logic reads (``BL_THRESH``, ``AGE`` and
-  ``LINK_PATH``) and the eight partition reset registers are placed here too.
-* E, at the east end, holds the AHB-Lite slave, the configuration bus, the
-  reset synchronizer and the scan ports.
+* W, at the west end, takes the 16 links and holds their buffers, the arbiter,
+  the candidate copy and the upstream output. The candidate copy is read by all
+  16 link heads in the arbitration cycle, so it stands beside them.
+* C, between ``u_port3`` and ``u_port4``, holds the backlog sum, the combine,
+  map time, the epoch stamps, the age sweep, the map writes and the partition
+  reset registers.
+* E, at the east end, holds the AHB-Lite slave, the top registers, the
+  configuration master, the reset synchronizer and the scan ports. AHB writes
+  arrive 450 ps into the cycle and land in the top registers, so those stand
+  beside the slave.
 
-A spine 12 um tall runs along the strip above the partitions and carries
+A spine 11.9 um tall runs along the strip above the partitions and carries
 every east-west wire of the top. The spine and the gaps between neighbouring
 partitions are plain channels. They hold only wires and repeaters and are at
 most 12 um wide.
@@ -794,10 +796,13 @@ first synthesis.
      -
      - about 5,240
 
-At 52% the core needs about 10,100 um². Its height is set by the two VOQ
-columns of four banks, 4 x 28 = 112 um (415 rows of 0.27 um), so the core is
-about 90 um wide. The outline adds 1.5 um at the north and south edges for
-the pins, which gives a partition of about 90 x 115 um.
+At 52% that estimate needs a core of about 10,100 um², so the plan's first
+cut was about 90 x 115 um. The core's height is set by the two VOQ columns of
+four banks, 4 x 28 = 112 um. The placed partition has 416 rows (112.32 um),
+the fewest that hold a column with every macro pin on the 0.048 um M4 grid.
+After the first synthesis the core holds 2,177 um² of cells and taps (after
+the scan swap) and 2,692 um² of macros, so at 52% it is 83.376 um wide. With
+a 1.08 um margin on every side the partition is 85.536 x 114.48 um.
 
 The macros stand in three columns:
 
@@ -819,41 +824,38 @@ The macros stand in three columns:
 Die size
 ~~~~~~~~
 
-The die is 1.5 um of margin, the 12 um spine, the 115 um partitions and 1.5 um
-of margin from north to south, so 130 um tall. Its width is the eight
-partitions, the three top regions and six channels:
+From north to south the die is the 11.88 um spine (40 rows and a 1.08 um
+margin), the 114.48 um partitions and a 1.08 um margin, so 127.44 um tall. Its
+width is the eight partitions, the three top regions, six channels and four
+halos beside C and the end regions, with a 1.08 um margin at each end:
 
 .. list-table::
    :header-rows: 1
 
    * - Part
      - Width (um)
-   * - eight partitions
-     - 720
+   * - eight partitions, 85.536 um each
+     - 684.29
    * - W
-     - about 5
+     - 35.15
    * - C
-     - about 58
+     - 31.10
    * - E
-     - about 5
-   * - six channels between neighbouring partitions, about 3.5 um each
-     - about 21
+     - 14.04
+   * - six channels between neighbouring partitions, 2.16 um each
+     - 12.96
+   * - four halos of 1.08 um, the end margins and grid snapping
+     - 6.75
    * - die
-     - about 810
+     - 784.30
 
-The top regions are sized at 52% like the partition. We estimate the top's own
-logic at about 19,000 cells, about 8,000 of them registers. Most of those are
-in C: the candidate copy (256 groups x 4 candidates x 5 bits = 5,120) and the
-epoch stamps (1024 x 2 = 2,048). At the average areas above, C needs about
-6,600 um², which is about 58 um at the 115 um height below the spine. W and E
-hold about 1,500 and 1,800 cells and run the full height, so each needs about
-4 um plus the edge margin.
-
-Note that the requirement's estimate of 14,000 cells for the top would shrink
-C to about 18 um and widen the channels to about 10 um. The outline of 810 um
-therefore holds for either figure with every channel within 12 um, and the
-channels take up the difference. Every width here is set again from the first
-synthesis.
+Each top region is sized at 52% from the synthesized top (23,358 cells, with
+every register counted at its scan flop's area): W holds 2,288 um² of cells
+over 125.28 um of height, and C 1,851 um² over 114.48 um. E needs only about
+180 um², but rows shorter than 14 um beside a partition get no taps, so it is
+14.04 um wide. The channels between partitions hold no rows, so only the spine
+takes repeaters. The partitions are placed on a 0.432 um grid, which puts every
+partition pin on a top M5 track.
 
 Spine
 ~~~~~
