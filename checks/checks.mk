@@ -9,7 +9,7 @@ VOQ_PORT_PLACED_DEF    = $(VOQ_PORT_RESULTS)/3_5_place_dp.def
 VOQ_PORT_FLOORPLAN_DEF = $(VOQ_PORT_RESULTS)/2_floorplan.def
 TOP_RESULTS           ?= $(BUILD)/solstice_voq/orfs/results/asap7/solstice_voq/base
 TOP_FLOORPLAN_DEF      = $(TOP_RESULTS)/2_floorplan.def
-PARTITION_LEF         ?= $(BUILD)/solstice_voq/views/voq_port.lef
+PARTITION_LEF         ?= $(BUILD)/voq_port/views/voq_port.lef
 
 # SIGN-OFF
 # The checks take what is already built, so that a failed build earlier in a

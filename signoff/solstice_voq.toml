@@ -76,9 +76,9 @@ output_ns = [0.0, 5.0]
 # HARDENED PARTITION
 [[macro]]
 name = "voq_port"
-lef = "build/solstice_voq/views/voq_port.lef"
+lef = "build/voq_port/views/voq_port.lef"
 gds = "build/voq_port/orfs/results/asap7/voq_port/base/6_final.gds"
-lib = { slow = "build/solstice_voq/views/voq_port_slow.lib", typical = "build/solstice_voq/views/voq_port_typical.lib", fast = "build/solstice_voq/views/voq_port_fast.lib" }
+lib = { slow = "build/voq_port/views/voq_port_slow.lib", typical = "build/voq_port/views/voq_port_typical.lib", fast = "build/voq_port/views/voq_port_fast.lib" }
 
 [[macro]]
 name = "fakeregfile_64x64"
