@@ -38,6 +38,12 @@ foreach module $blackboxes {
 }
 read_rtl {*}$read_options {*}$::env(SYNTH_RTL)
 
+# The top's cells keep the path of their module, which the floorplan fences
+# by. Logic is still optimised across the module borders.
+if {$top eq "solstice_voq"} {
+    set_keep_hierarchy -all -across
+}
+
 # CONSTRAINTS
 # An SDC that sources another file is read with that file's folder open.
 set sdc_options {}
@@ -58,7 +64,11 @@ set_timing_derate -late -cell_delay 1.10
 synthesize -effort high -stages $out_dir/stages
 
 # NETLIST
-write_netlist $out_dir/$top.v
+if {$top eq "solstice_voq"} {
+    write_netlist -flat -paths $out_dir/$top.v
+} else {
+    write_netlist $out_dir/$top.v
+}
 write_register_record $out_dir/$top.registers.tsv
 
 # REPORTS
