@@ -54,5 +54,9 @@ export MIN_CLK_ROUTING_LAYER = M4
 # Ports that go straight to a partition pin are plain wires of about 12 um.
 export PLACE_DENSITY         = 0.60
 export DONT_BUFFER_PORTS     = 1
+export POST_RESIZE_TCL       = $(TOP_FLOW)/long_wires.tcl
+# A BUFx6f at SS on the kit's signal wire (32 ohm and 0.17 fF per um) gives
+# the least delay per micron with a repeater every 90 um or so.
+export TOP_REPEATER_SPACING  = 90
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW)/save_detail_place.tcl
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(TOP_FLOW)/save_place_repair.tcl

@@ -139,76 +139,118 @@ foreach inst [$block getInsts] {
 }
 set named [dict size $region_of]
 
-# Synthesis names each cell after its module, but the glue logic of the top
-# module itself has no module to name. Each glue gate is set along the strip
-# at the mean position of what it is wired to (named cells at the middle of
-# their region, pins and partition pins where they stand), over and over until
-# the positions settle, and joins the region nearest to it. Wide nets (clock,
-# resets, broadcasts) are left out.
-set position [dict create]
-dict for {inst region_name} $region_of {
-  lassign [dict get $region_boxes $region_name] x0 y0 x1 y1
-  dict set position $inst [expr {($x0 + $x1) / 2.0}]
-}
+# Synthesis names each cell after its module. What is left of the top module
+# itself is mostly the inverters that turn a register's QN into the Q that
+# another module reads. Such a gate joins the region of the cell that drives
+# it, so that a broadcast leaves its own region as one net. A gate driven only
+# by partitions joins the region of its loads instead. Pins on the west and
+# east edges count for their regions, and wide nets (clock, resets) are left
+# out.
+set west_x 0
+set east_x [[$block getDieArea] xMax]
 set glue {}
 foreach inst $cells {
   if {![dict exists $region_of $inst]} {
     lappend glue $inst
-    dict set position $inst [expr {($core_x0 + $core_x1) / 2.0}]
   }
 }
 
-set neighbours [dict create]
+set drivers [dict create]
+set loads [dict create]
+foreach inst $glue {
+  dict set drivers $inst {}
+  dict set loads $inst {}
+}
 foreach net [$block getNets] {
-  set members {}
+  set members [concat [$net getITerms] [$net getBTerms]]
+  if {[llength $members] < 2 || [llength $members] > 64} {
+    continue
+  }
+  set source {}
+  set sinks {}
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
     if {[[$inst getMaster] isBlock]} {
-      set box [$iterm getBBox]
-      dict set position $iterm [expr {([$box xMin] + [$box xMax]) / 2.0}]
-      lappend members $iterm
-    } else {
-      lappend members $inst
+      continue
+    }
+    if {[$iterm isOutputSignal]} {
+      set source $inst
+    } elseif {[$iterm isInputSignal]} {
+      lappend sinks $inst
     }
   }
   foreach bterm [$net getBTerms] {
     set box [$bterm getBBox]
-    dict set position $bterm [expr {([$box xMin] + [$box xMax]) / 2.0}]
-    lappend members $bterm
+    if {[$box xMin] <= $west_x} {
+      set port_region west
+    } elseif {[$box xMax] >= $east_x} {
+      set port_region east
+    } else {
+      continue
+    }
+    if {[$bterm getIoType] eq "INPUT"} {
+      set source $port_region
+    } else {
+      lappend sinks $port_region
+    }
   }
-  if {[llength $members] < 2 || [llength $members] > 64} {
-    continue
+  foreach sink $sinks {
+    if {$source ne "" && [dict exists $drivers $sink]} {
+      dict lappend drivers $sink $source
+    }
   }
+  if {$source ne "" && [dict exists $loads $source]} {
+    dict lappend loads $source {*}$sinks
+  }
+}
+
+proc region_vote {members} {
+  upvar region_of region_of
+  set votes [dict create]
   foreach member $members {
-    if {![dict exists $region_of $member]} {
-      dict lappend neighbours $member {*}[lsearch -all -inline -not -exact $members $member]
+    if {$member in {west east}} {
+      dict incr votes $member
+    } elseif {[dict exists $region_of $member]} {
+      dict incr votes [dict get $region_of $member]
     }
   }
+  set best ""
+  set best_count 0
+  dict for {region_name count} $votes {
+    if {$count > $best_count} {
+      set best $region_name
+      set best_count $count
+    }
+  }
+  return $best
 }
 
-for {set pass 0} {$pass < 50} {incr pass} {
-  foreach inst $glue {
-    if {[dict exists $neighbours $inst]} {
-      set others [dict get $neighbours $inst]
-      set sum 0.0
-      foreach other $others {
-        set sum [expr {$sum + [dict get $position $other]}]
+set by_driver 0
+set by_load 0
+foreach {side counter} {drivers by_driver loads by_load} {
+  set changed 1
+  while {$changed} {
+    set changed 0
+    foreach inst $glue {
+      if {[dict exists $region_of $inst]} {
+        continue
       }
-      dict set position $inst [expr {$sum / [llength $others]}]
+      set region_name [region_vote [dict get [set $side] $inst]]
+      if {$region_name ne ""} {
+        dict set region_of $inst $region_name
+        incr $counter
+        set changed 1
+      }
     }
   }
 }
 
+# Anything still open joins the centre, the same reach from every partition.
+set by_default 0
 foreach inst $glue {
-  set x [dict get $position $inst]
-  set nearest_distance Inf
-  dict for {region_name box} $region_boxes {
-    lassign $box x0 y0 x1 y1
-    set distance [expr {max($x0 - $x, $x - $x1, 0)}]
-    if {$distance < $nearest_distance} {
-      set nearest_distance $distance
-      dict set region_of $inst $region_name
-    }
+  if {![dict exists $region_of $inst]} {
+    dict set region_of $inst centre
+    incr by_default
   }
 }
 
@@ -230,7 +272,8 @@ foreach inst $cells {
   dict incr cell_count $region_name
   dict incr cell_area $region_name [sized_area [$inst getMaster]]
 }
-puts "Region members: $named by module name, [llength $glue] of the top's glue by position"
+puts "Region members: $named by module name, of the top's glue $by_driver by driver,\
+  $by_load by load and $by_default by default"
 
 # Utilization against the target
 foreach region_name [dict keys $region_boxes] {

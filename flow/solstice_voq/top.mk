@@ -6,7 +6,7 @@ SOLSTICE_VOQ_REPORTS := $(SOLSTICE_VOQ_ORFS)/reports/asap7/solstice_voq/base
 # FLOORPLAN AND PLACEMENT
 SOLSTICE_VOQ_FLOORPLAN_FILES := $(addprefix flow/solstice_voq/,config.mk floorplan.tcl pins.tcl \
 	pdn.tcl save_floorplan.tcl)
-SOLSTICE_VOQ_PLACE_FILES := $(addprefix flow/solstice_voq/,save_detail_place.tcl save_place_repair.tcl \
+SOLSTICE_VOQ_PLACE_FILES := $(addprefix flow/solstice_voq/,long_wires.tcl save_detail_place.tcl save_place_repair.tcl \
 	placed_timing.tcl)
 
 # The partitions are read as their hand-off abstract and timing models.
@@ -26,8 +26,10 @@ ORFS_SOLSTICE_VOQ = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 floorplan-solstice_voq: $(SOLSTICE_VOQ_RESULTS)/2_floorplan.def
 place-solstice_voq: $(SOLSTICE_VOQ_RESULTS)/3_5_place_dp.def
 
+# A new floorplan clears the placement, so its stamp goes too, or an
+# unchanged floorplan would leave the placement missing.
 $(SOLSTICE_VOQ_RESULTS)/2_floorplan.def: $(BUILD)/solstice_voq/floorplan.inputs
-	rm -rf $(SOLSTICE_VOQ_ORFS)
+	rm -rf $(SOLSTICE_VOQ_ORFS) $(BUILD)/solstice_voq/place.inputs
 	mkdir -p $(SOLSTICE_VOQ_RESULTS)
 	cp $(TOP_NETLIST) $(SOLSTICE_VOQ_RESULTS)/1_2_yosys.v
 	cp $(TOP_SDC) $(SOLSTICE_VOQ_RESULTS)/1_2_yosys.sdc
