@@ -28,10 +28,13 @@ $(TOP_NETLIST): $(BUILD)/solstice_voq/synth.inputs
 # constraints are put where the flow's own synthesis step would leave them.
 # Stages are called by their do- targets, which skip the flow's date checks,
 # because the content stamps above decide what is redone.
+# laypnr's tree builder spends skew on data paths unless -max_skew bounds it.
+# 40 ps keeps every port register well inside sign-off's band around the mean.
 ORFS_VOQ_PORT = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(abspath flow/voq_port/config.mk) \
 	WORK_HOME=$(abspath $(VOQ_PORT_ORFS)) \
-	OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(NUM_CORES)
+	OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(NUM_CORES) \
+	CTS_ARGS="-max_skew 40"
 
 $(VOQ_PORT_RESULTS)/2_floorplan.def: $(BUILD)/voq_port/floorplan.inputs
 	mkdir -p $(VOQ_PORT_RESULTS)
@@ -45,6 +48,43 @@ $(VOQ_PORT_RESULTS)/3_3_place_gp.def: $(BUILD)/voq_port/place.inputs
 $(VOQ_PORT_RESULTS)/3_5_place_dp.def: $(VOQ_PORT_RESULTS)/3_3_place_gp.def
 	$(ORFS_VOQ_PORT) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	head -10 $(VOQ_PORT_REPORTS)/3_placed_timing.rpt
+
+$(VOQ_PORT_RESULTS)/4_cts.def: $(BUILD)/voq_port/cts.inputs
+	$(ORFS_VOQ_PORT) do-4_1_cts do-4_cts
+	grep -h "^CTS-0901\|\[INFO CTS-0901\]\|RSZ-0032\|RSZ-0132" $(VOQ_PORT_ORFS)/logs/asap7/voq_port/base/4_1_cts.log || true
+	sed -n '/AFTER REPAIR/,/^Startpoint/p' $(VOQ_PORT_REPORTS)/4_cts_timing.rpt | grep "^tns\|^wns\|^worst\|^scan_en"
+
+$(VOQ_PORT_RESULTS)/5_1_grt.def: $(BUILD)/voq_port/grt.inputs
+	$(ORFS_VOQ_PORT) do-5_1_grt
+	grep -h "overflow\|GRT-0018\|RSZ-0032" $(VOQ_PORT_ORFS)/logs/asap7/voq_port/base/5_1_grt.log | tail -6 || true
+	grep "^tns\|^wns\|^worst\|^scan_en" $(VOQ_PORT_REPORTS)/5_global_route_timing.rpt
+
+$(VOQ_PORT_RESULTS)/5_3_fillcell.def: $(BUILD)/voq_port/route.inputs
+	$(ORFS_VOQ_PORT) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	grep -h "DRT-0199\|violation" $(VOQ_PORT_ORFS)/logs/asap7/voq_port/base/5_2_route.log | tail -3 || true
+
+$(VOQ_PORT_RESULTS)/6_final.def: $(BUILD)/voq_port/final.inputs
+	$(ORFS_VOQ_PORT) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	grep "^tns\|^wns\|^worst\|^scan_en" $(VOQ_PORT_REPORTS)/6_final_timing.rpt
+
+$(VOQ_PORT_RESULTS)/6_final.gds: $(VOQ_PORT_RESULTS)/6_final.def
+	$(ORFS_VOQ_PORT) do-gds
+
+# Each corner's model is written in a session of its own from the final
+# database, which only laypnr reads.
+define write_partition_view
+	VIEW_CORNER=$(1) VIEW_LIBS="$(2) $(MACRO_LIBS)" VIEW_DB=$(VOQ_PORT_RESULTS)/6_final.odb \
+	VIEW_SPEF=$(VOQ_PORT_RESULTS)/6_final.spef VIEW_SDC=$(VOQ_PORT_SDC) VIEW_DIR=$(VOQ_PORT_VIEWS) \
+	PLATFORM_DIR=$(KIT) \
+	$(LAYOUT_EXE) -exit flow/voq_port/views.tcl > $(VOQ_PORT_VIEWS)/$(1).log 2>&1 \
+		|| (tail -20 $(VOQ_PORT_VIEWS)/$(1).log; false)
+endef
+
+$(VOQ_PORT_VIEW_FILES) &: $(VOQ_PORT_RESULTS)/6_final.def flow/voq_port/views.tcl
+	rm -rf $(VOQ_PORT_VIEWS) && mkdir -p $(VOQ_PORT_VIEWS)
+	$(call write_partition_view,slow,$(SLOW_LIBS))
+	$(call write_partition_view,fast,$(FAST_CORNER_LIBS))
+	grep -h "^View" $(VOQ_PORT_VIEWS)/slow.log $(VOQ_PORT_VIEWS)/fast.log
 
 # EQUIVALENCE
 # The checker refuses paths through links and inputs in its own folder, so it
