@@ -9,7 +9,8 @@ FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
 .PHONY: all
-all: place-voq_port eq-voq_port image-voq_port synth-solstice_voq
+all: place-voq_port eq-voq_port image-voq_port gds-voq_port abstract-voq_port image-voq_port-routed \
+	synth-solstice_voq
 
 # CONTENT STAMPS
 # A stamp lists the checksums of its inputs and is rewritten only when they
@@ -103,9 +104,48 @@ place-voq_port: $(VOQ_PORT_RESULTS)/3_5_place_dp.def
 eq-voq_port: $(VOQ_PORT_EQ)/passed
 ci-voq_port: gpl-voq_port eq-voq_port
 
+# CLOCK TREE, ROUTING AND FINAL
+# Each stage is stamped with the DEF of the stage before it, its hooks and the
+# settings, and restarts from the saved database of that stage.
+VOQ_PORT_CTS_FILES   := $(addprefix flow/voq_port/,clock_tree.tcl clock_repair.tcl timing_summary.tcl)
+VOQ_PORT_GRT_FILES   := $(addprefix flow/voq_port/,global_route.tcl save_global_route.tcl timing_summary.tcl)
+VOQ_PORT_ROUTE_FILES := $(addprefix flow/voq_port/,save_detail_route.tcl save_fill.tcl)
+VOQ_PORT_FINAL_FILES := $(addprefix flow/voq_port/,final_timing.tcl timing_summary.tcl)
+
+$(BUILD)/voq_port/cts.inputs: $(VOQ_PORT_RESULTS)/3_5_place_dp.def $(VOQ_PORT_SDC) $(VOQ_PORT_CTS_FILES) \
+		flow/voq_port/config.mk $(KIT_STAMP)
+	$(content_stamp)
+
+$(BUILD)/voq_port/grt.inputs: $(VOQ_PORT_RESULTS)/4_cts.def $(VOQ_PORT_GRT_FILES) flow/voq_port/config.mk $(KIT_STAMP)
+	$(content_stamp)
+
+$(BUILD)/voq_port/route.inputs: $(VOQ_PORT_RESULTS)/5_1_grt.def $(VOQ_PORT_ROUTE_FILES) flow/voq_port/config.mk $(KIT_STAMP)
+	$(content_stamp)
+
+$(BUILD)/voq_port/final.inputs: $(VOQ_PORT_RESULTS)/5_3_fillcell.def $(VOQ_PORT_FINAL_FILES) flow/voq_port/config.mk $(KIT_STAMP)
+	$(content_stamp)
+
+.PHONY: cts-voq_port grt-voq_port route-voq_port final-voq_port gds-voq_port
+cts-voq_port: $(VOQ_PORT_RESULTS)/4_cts.def
+grt-voq_port: $(VOQ_PORT_RESULTS)/5_1_grt.def
+route-voq_port: $(VOQ_PORT_RESULTS)/5_3_fillcell.def
+final-voq_port: $(VOQ_PORT_RESULTS)/6_final.def
+gds-voq_port: $(VOQ_PORT_RESULTS)/6_final.gds
+
+# HAND-OFF VIEWS
+# The abstract and one Liberty model for each corner, each corner in a session
+# of its own, from the final database and its extracted parasitics.
+VOQ_PORT_VIEWS := $(BUILD)/voq_port/views
+VOQ_PORT_VIEW_FILES := $(addprefix $(VOQ_PORT_VIEWS)/,voq_port.lef voq_port_slow.lib voq_port_fast.lib)
+FAST_CORNER_LIBS = $(subst _SS_,_FF_,$(SLOW_LIBS))
+
+.PHONY: abstract-voq_port
+abstract-voq_port: $(VOQ_PORT_VIEW_FILES)
+
 # PICTURES
-.PHONY: image-voq_port
+.PHONY: image-voq_port image-voq_port-routed
 image-voq_port: doc/images/voq_port_placed.png
+image-voq_port-routed: doc/images/voq_port_routed.png
 
 # The picture is drawn by OpenROAD's own viewer and reduced to 16 colours.
 doc/images/voq_port_placed.png: $(VOQ_PORT_RESULTS)/3_5_place_dp.def flow/save_image.tcl
@@ -116,9 +156,26 @@ doc/images/voq_port_placed.png: $(VOQ_PORT_RESULTS)/3_5_place_dp.def flow/save_i
 		openroad -no_init -exit flow/save_image.tcl > $(BUILD)/voq_port/image.log 2>&1
 	magick $(BUILD)/voq_port/placed.png -colors 16 $@
 
+doc/images/voq_port_routed.png: $(VOQ_PORT_RESULTS)/6_final.def flow/voq_port/routed_image.tcl
+	@mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$< IMAGE_PNG=$(BUILD)/voq_port/routed.png \
+	IMAGE_LEFS="$(KIT)/lef/asap7_tech_1x_201209.lef $(wildcard $(KIT)/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
+		$(KIT)/lef/fakeregfile_64x64.lef $(KIT)/lef/fakeram7_256x32.lef" \
+		openroad -no_init -exit flow/voq_port/routed_image.tcl > $(BUILD)/voq_port/routed_image.log 2>&1
+	magick $(BUILD)/voq_port/routed.png -colors 32 $@
+
+# SIGN-OFF RUN
+# The whole run of the partition, both modes and every check, on what the
+# flow has built.
+.PHONY: signoff-voq_port
+signoff-voq_port: $(VOQ_PORT_RESULTS)/6_final.gds
+	$(SIGNOFF) run signoff/voq_port.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/voq_port
+
 .PHONY: clean
 clean:
 	rm -rf $(BUILD)/kit $(BUILD)/voq_port $(BUILD)/solstice_voq
 
 include tools/tools.mk
 -include checks/checks.mk
+include checks/sim_checks.mk
+include flow/solstice_voq/top.mk

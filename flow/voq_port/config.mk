@@ -48,3 +48,38 @@ export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(VOQ_PORT_FLOW)/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL         = $(VOQ_PORT_FLOW)/save_global_place.tcl
 export POST_DETAIL_PLACE_TCL         = $(VOQ_PORT_FLOW)/save_detail_place.tcl
+
+# CORNERS
+# Setup is repaired at SS and hold at SS and FF. The macros have one typical
+# view, which serves both corners.
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# CLOCK TREE
+# Timing is repaired in the tree's own hook, after the constraints are read
+# again with the tree in place, so that the port budgets count from the mean
+# clock arrival at the registers.
+export SKIP_CTS_REPAIR_TIMING = 1
+export PORT_CONSTRAINTS       = $(SDC_FILE)
+export PRE_CTS_TCL            = $(VOQ_PORT_FLOW)/clock_tree.tcl
+export POST_CTS_TCL           = $(VOQ_PORT_FLOW)/clock_repair.tcl
+export SETUP_SLACK_MARGIN     = 10
+
+# Flat timing at the top reads hold inside a partition a few ps worse than the
+# partition alone, and extraction took 3 ps off the repaired hold slack, so
+# hold is repaired to 15 ps.
+export HOLD_SLACK_MARGIN      = 15
+
+# ROUTING
+export PRE_GLOBAL_ROUTE_TCL  = $(VOQ_PORT_FLOW)/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(VOQ_PORT_FLOW)/save_global_route.tcl
+export POST_DETAIL_ROUTE_TCL = $(VOQ_PORT_FLOW)/save_detail_route.tcl
+
+# FILL AND FINAL
+export POST_FILLCELL_TCL     = $(VOQ_PORT_FLOW)/save_fill.tcl
+export POST_FINAL_REPORT_TCL = $(VOQ_PORT_FLOW)/final_timing.tcl
+
+# The register files and the route table have no layout in the kit. They stay
+# empty boxes in the GDS and are checked as black boxes.
+export GDS_ALLOW_EMPTY = fake.*

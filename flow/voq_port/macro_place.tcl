@@ -18,6 +18,10 @@ set core_top    [expr {double([$core yMax]) / $dbu}]
 set pin_pitch  0.048
 set site_width 0.054
 
+# Stacked macros stand at least 0.08 um apart. At 0.032 and 0.048 um the M4
+# shapes along their facing edges broke the M4 spacing rule.
+set stack_gap 0.08
+
 proc grid_up {value pitch} {
     return [expr {ceil($value / $pitch - 1e-6) * $pitch}]
 }
@@ -63,13 +67,13 @@ if {[llength $route_table] != 1 || [llength $map_banks] != 2 || [llength $voq_ba
 set west_column [list [lindex $map_banks 1] [lindex $route_table 0] [lindex $map_banks 0]]
 set column_height 0.0
 foreach inst $west_column {
-    set column_height [expr {$column_height + [grid_up [lindex [macro_size $inst] 1] $pin_pitch]}]
+    set column_height [expr {$column_height + [grid_up [expr {[lindex [macro_size $inst] 1] + $stack_gap}] $pin_pitch]}]
 }
 set x [grid_up $core_left $site_width]
 set y [grid_up [expr {$core_bottom + ($core_top - $core_bottom - $column_height) / 2.0}] $pin_pitch]
 foreach inst $west_column {
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation MY -exact
-    set y [expr {$y + [grid_up [lindex [macro_size $inst] 1] $pin_pitch]}]
+    set y [expr {$y + [grid_up [expr {[lindex [macro_size $inst] 1] + $stack_gap}] $pin_pitch]}]
 }
 
 # EAST COLUMNS
@@ -78,7 +82,7 @@ foreach inst $west_column {
 # which leaves no room for a row.
 set voq_channel 5.0
 lassign [macro_size [lindex $voq_banks 0]] bank_width bank_height
-set bank_pitch [grid_up $bank_height $pin_pitch]
+set bank_pitch [grid_up [expr {$bank_height + $stack_gap}] $pin_pitch]
 set outer_x [grid_down [expr {$core_right - $bank_width}] $site_width]
 set inner_x [grid_down [expr {$outer_x - $voq_channel - $bank_width}] $site_width]
 set bottom_y [grid_up $core_bottom $pin_pitch]
