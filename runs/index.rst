@@ -1,0 +1,91 @@
+Runs
+====
+
+One row per run that decided something. Setup slack is at SS with 5% OCV and
+30 ps of uncertainty, in functional mode. Hold is the worse of SS and FF. Every
+figure rests on the typical-only macro models derated by 10%, so every figure
+is an estimate. Area is cell area without macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um²)
+     - Record
+   * - synthesis at 1, 2, 3 classes
+     - voq_port
+     - synthesis
+     - met by estimate
+     -
+     -
+     -
+     -
+     - 3,896 / 4,162 / 4,411
+     - ``synth_classes.rst``
+   * - first synthesis of the top
+     - solstice_voq
+     - synthesis
+     - met by estimate
+     -
+     -
+     -
+     -
+     -
+     - ``synth_top.rst``
+   * - trial placement
+     - voq_port
+     - detailed placement
+     - +48.2
+     - 0
+     - not repaired
+     -
+     -
+     - 2,177
+     - ``voq_port_first_pass.rst``
+   * - first pass, sign-off run 1
+     - voq_port
+     - GDS, whole sign-off
+     - +50.3
+     - 0
+     - +6.1
+     - 0
+     - 0
+     - 2,390
+     - ``voq_port_first_pass.rst``
+   * - first pass, sign-off run 2 (hold margin 15 ps)
+     - voq_port
+     - GDS, whole sign-off
+     - +52.5
+     - 0
+     - +8.4
+     - 0
+     - 0
+     - 2,390
+     - ``voq_port_first_pass.rst``
+   * - top placement, as first written
+     - solstice_voq
+     - placement repair
+     - -593
+     - -43,900
+     -
+     -
+     -
+     -
+     - ``solstice_voq_placement.rst``
+   * - top placement, module names, glue by driver, 90 um repeaters
+     - solstice_voq
+     - placement repair
+     - +33.7
+     - 0
+     - +1.7
+     -
+     -
+     -
+     - ``solstice_voq_placement.rst``
