@@ -41,7 +41,7 @@
     "data": ["tests/cases"],
     "seconds": 40,
     "instance": "dut.u_port0",
-    "plusargs": ["+test=workload", "+test=route", "+test=messages", "+test=reset", "+test=cases"]
+    "plusargs": ["+test=workload", "+test=latency", "+test=route", "+test=messages", "+test=reset", "+test=cases"]
   },
   "spec": "doc/spec.rst",
   "model": "model/solstice_voq.py",
