@@ -6,7 +6,8 @@ it and were given only the requirements and the plan. They worked concrete
 cases through it by hand and recomputed its budgets. Every fault below was
 shown with a failing case. The plan was then fixed, and the specification
 follows the fixed plan. Runs named ``+test=NAME`` are runs of the top-level
-testbench.
+testbench, and a case is a directed case that ``+test=cases`` replays against
+the reference model.
 
 Review of the plan
 ------------------
@@ -31,7 +32,7 @@ Review of the plan
      - ``xbar_req_more`` beside ``xbar_req``, with grants to one queue in
        consecutive cycles only while it is high. A grant that finds no
        descriptor or no credit is void and counted.
-     - ``+test=grants``
+     - ``+test=cases`` (case ``queues``)
    * - DR-2
      - Link 2 is mapped to path 0. That is right for a group whose candidate
        0 is egress 2, but a high message for a group whose candidate 0 is
@@ -42,7 +43,7 @@ Review of the plan
      - The links form four planes by ``LINK_PATH``, and candidate p of every
        group must be an egress in plane p. A route-table write that breaks
        this gets ERROR and is dropped.
-     - ``+test=planes``
+     - ``+test=cases`` (case ``paths``) and ``+test=messages``
    * - DR-3
      - One written-this-epoch bit cleared every 32 ticks sweeps an entry
        written at tick 31 at an age of 2, and lets one written at tick 0 read
@@ -54,7 +55,7 @@ Review of the plan
        changes only at an epoch boundary, a sweep only between 32 and 64 ticks
        after the last write, and its own write channel to the bank that the
        message leaves free, with a bound on the wait of a message.
-     - ``+test=age``
+     - ``+test=cases`` (case ``ages``) and ``+test=messages``
    * - DR-4
      - The kit's Liberty charges 1.345 pJ on every edge of a macro clock pin,
        so an ungated register file draws about 5.4 mW at 1 GHz before sign-off
@@ -87,7 +88,7 @@ Review of the plan
      - An access takes a one-cycle bubble in ``port_ready``, decided a cycle
        ahead, and uses the empty I1. Its wait states are bounded
        (specification, AHB-Lite slave).
-     - ``+test=route_access``
+     - ``+test=route``
    * - DR-7
      - After the derated macro read (240 ps), path select written plainly is
        about 18 gate levels. At the slow corner that is 1,212 ps in RVT,
@@ -105,7 +106,7 @@ Review of the plan
      - low
      - The single-cycle path from the banks' read data to the next read
        address is required instead.
-     - ``+test=grants`` and placed timing of that path
+     - ``+test=cases`` (case ``queues``) and placed timing of that path
 
 The reviewers also recomputed the following and found them sound: the memory
 sizes and addressing, the reserved-tail enqueue with its split of read and
@@ -117,9 +118,8 @@ free-slot search, hold into the macros, and 16 scan chains at 100 MHz.
 Review of the changes
 ---------------------
 
-The fixes above changed the architecture, so the changed plan was reviewed
-again in the same way. Four more faults were shown. Each is fixed in the
-specification.
+A second reading of the plan against the requirements showed four more
+faults, each with its failing case. Each is fixed in the specification.
 
 .. list-table::
    :header-rows: 1
@@ -139,7 +139,7 @@ specification.
        entry (group, p) only when candidate p is valid and is the message's
        link. Other messages are counted in ``MSG_IGNORED`` (specification,
        Link intake and combine).
-     - ``+test=planes``
+     - ``+test=cases`` (case ``paths``) and ``+test=messages``
      - fixed
    * - Credits of descriptors sent before a reset came back after it and
        were added to the credits that software loaded, so a count could
@@ -148,7 +148,7 @@ specification.
      - Returned credits are ignored for an egress until ``CREDIT[e]`` is
        loaded, and software loads it only after the crossbar has drained
        (specification, Credits).
-     - ``+test=credits``
+     - ``+test=cases`` (case ``credits``) and ``+test=reset``
      - fixed
    * - With two epoch bitmaps, current and previous, an entry missing from
        both was last written at least 17 ticks ago. The sweep could not tell
@@ -158,7 +158,7 @@ specification.
      - A 2-bit epoch stamp per entry, set by every write, holds what three
        bitmaps would. The sweep of epoch E rewrites the entries stamped
        (E - 3) mod 4, whose age is 33 to 63 ticks (specification, Age sweep).
-     - ``+test=age``
+     - ``+test=cases`` (case ``ages``) and ``+test=messages``
      - fixed
    * - An AHB access just after reset could be taken while the map was still
        being initialised and the partitions not yet open, so a write could be
