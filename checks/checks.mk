@@ -19,7 +19,7 @@ SIGNOFF_LEVELS := voq_port solstice_voq
 .PHONY: $(addprefix signoff-bench-,$(SIGNOFF_LEVELS)) signoff-early-voq_port signoff-early-solstice_voq
 
 $(addprefix signoff-bench-,$(SIGNOFF_LEVELS)): signoff-bench-%:
-	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$*.bench
+	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$*.bench
 
 signoff-early-voq_port:
 	$(SIGNOFF) run signoff/voq_port.toml --early $(VOQ_PORT_PLACED_DEF) -j $(SIGNOFF_JOBS)
@@ -79,9 +79,10 @@ check-bad-inputs:
 # CI
 # The partition is built through placement and proved equal to its RTL. The
 # top is checked on its synthesized netlist, because CI does not place it.
-CI_STEPS := kit signoff-bench-voq_port signoff-bench-solstice_voq check-bad-inputs \
+CI_STEPS := kit signoff-bench-voq_port signoff-bench-solstice_voq check-bad-inputs check-sim-bad-inputs \
+            check-reset-xstate-voq_port check-reset-xstate-solstice_voq \
             place-voq_port eq-voq_port signoff-early-voq_port check-placed-voq_port check-slvt-voq_port \
-            synth-solstice_voq signoff-early-solstice_voq check-withdrawn
+            check-scan-shift-voq_port synth-solstice_voq signoff-early-solstice_voq check-withdrawn
 
 .PHONY: ci
 ci:
