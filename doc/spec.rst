@@ -182,8 +182,11 @@ Levels follow the reference paper *SRCPAR: Spike Response-Based Congestion
 Prediction for Adaptive Routing for 2D NoCs*, section III-B: low 00, medium 01
 and high 10, with 11 counted as high. Its spiking predictor is not used.
 
-A congestion message that arrives on link ``e`` is raised by the local level of
-egress ``e`` with the hop table of that section:
+A congestion message that arrives on link ``e`` is combined with the local
+level of egress ``e`` by the hop table of that section. Note that the table
+lowers a medium or high message by one step when the egress is low, as the
+paper's propagation rule does, so the combined level is the message level plus
+the egress level less one, kept within low and high:
 
 .. list-table::
    :header-rows: 1
@@ -446,11 +449,16 @@ stamp is (E - 3) mod 4. Those were last written in epoch E - 3, so their age is
 written-this-epoch bitmaps.
 
 Sweep writes use their own channel, ``map_sw_*``, and go to the bank that the
-message write of that cycle does not use. A bank's sweep takes precedence over a
-message to the same bank only when its remaining words in the epoch equal the
-remaining cycles of the epoch. A message therefore waits only when one bank
-receives messages in nearly every cycle of an epoch, and then for at most 64
-cycles in each epoch (``MSG_STALL`` counts them).
+message write of that cycle does not use. Each bank's sweep ends with the
+epoch's second-to-last tick. A bank's sweep takes precedence over a message to
+the same bank only when its remaining words equal the remaining cycles of that
+tick. A sweep write reaches the bank a few cycles after it is chosen, so ending
+a tick early keeps every swept entry younger than 64 ticks until its write has
+landed. A message therefore waits only when one bank receives messages in
+nearly every cycle of an epoch, and then for at most 64 cycles in each epoch
+(``MSG_STALL`` counts them). A stream of messages to groups below 128 alone is
+such a stream, because group bit 7 selects the bank. We accept that bound
+rather than change the map addressing, which the rebanking keeps.
 
 Map initialisation
 ~~~~~~~~~~~~~~~~~~
@@ -648,11 +656,22 @@ the partitions have a synchronous reset or none, because ASAP7 scan flops have
 no asynchronous reset.
 
 There is one clock domain, so a reset always resets the whole block. ``rst_n``
-must be low for at least four cycles. From the third rising edge after it
-falls until reset ends, every ready, request and valid output is low. Queued
-descriptors, credits, counts and the candidate copy are lost. The route table
-keeps its contents and the map is rewritten by the initialisation. Grants that
-arrive during or after reset against the emptied queues are void.
+must be low for at least four cycles. The logic of the top and of every
+partition enters reset at the third rising edge after ``rst_n`` falls. From
+then until reset ends, every ready, request and valid output is low. Each
+ready output (``port_ready``, ``cong_in_ready``, ``ahb_hreadyout``) is also
+gated by the registered reset of the logic behind it, so it is already low in
+the cycle before that edge, and no transfer is taken at an edge at which its
+logic is reset.
+
+Queued descriptors, credits, counts, ``LINK_PATH`` and the candidate copy are
+lost. The route table keeps its contents and the map is rewritten by the
+initialisation. After every reset software writes ``LINK_PATH`` and every
+route-table entry again before it sets ``CTRL.enable``, because messages are
+ignored for a group until its entry has been written since the reset. Grants
+that arrive during reset are dropped, and grants after it against the emptied
+queues are void and counted. A grant to a queue number of ``NUM_QUEUES`` or
+more is void as well.
 
 After ``rst_n`` rises the block leaves reset within four cycles, initialises
 the map in 64 cycles, and then raises ``ahb_hreadyout`` and ``cong_in_ready``.
@@ -890,10 +909,11 @@ north-side pins. The busiest cut is at the west edge of C:
 In 12 um, M4 has 250 tracks at 0.048 um and M6 has 187 at 0.064 um. About 430
 remain after the via stacks that feed the repeater rows, so the busiest cut
 uses about 60% of them. M7 is vertical and M2 belongs to the repeater rows,
-so M4 and M6 carry every east-west wire. Were the registers that C reads
-placed in E, the cut at the east edge of C would carry about 80 more wires,
-about 300 in all. That would still fit, and is the reason they are placed in
-C.
+so M4 and M6 carry every east-west wire. The registers that C reads
+(``BL_THRESH``, ``AGE`` and ``LINK_PATH``) stand in E beside the AHB-Lite slave
+(see Floorplan), so the cut at the east edge of C carries about 80 more wires,
+about 300 in all, which is the busiest cut and still fits in about 70% of the
+tracks.
 
 A repeated wire at the slow corner costs about 60 ps per 100 um on M6 and 73 ps
 on M4, from the kit's layer RC and the drive of an RVT ``BUFx4f``. We use
