@@ -169,3 +169,83 @@ faults, each with its failing case. Each is fixed in the specification.
        AHB-Lite slave).
      - ``+test=reset``
      - fixed
+
+Review of the changed plan
+--------------------------
+
+The fixes above, the class count of 3 and the floorplan sized from the first
+synthesis changed the plan, so the specification was given, with the
+requirements and nothing else, to a reviewer who had no part in it. Eight
+faults were shown, none of high severity.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 30 16 16
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - A bank whose sweep was pushed to the last cycle of the epoch wrote its
+       last word two cycles after the epoch boundary. A lookup in between saw
+       an entry stamped three epochs earlier at age 0 with its stale low code
+       and picked the wrong path.
+     - medium
+     - Each bank's sweep ends with the epoch's second-to-last tick
+       (specification, Age sweep).
+     - ``+test=cases`` (case ``ages``), deadline check
+     - fixed
+   * - A ready output was still high at the edge at which the logic behind it
+       entered reset, so a descriptor, message or AHB address phase was taken
+       and lost with no count.
+     - medium
+     - Every ready output is gated by the registered reset of its logic, so
+       it is low in the cycle before that edge (specification, Reset).
+     - ``+test=reset``, ready check around the fall of ``rst_n``
+     - fixed
+   * - After a reset the candidate copy and ``LINK_PATH`` were cleared but the
+       route table kept, so messages for every group were ignored and a
+       changed ``LINK_PATH`` broke the plane rule with no error.
+     - medium
+     - Software writes ``LINK_PATH`` and every route-table entry again after
+       each reset, before ``CTRL.enable`` (specification, Reset; integration
+       notes).
+     - no test yet; the reset run rewrites only the entries it uses
+     - open
+   * - Back-to-back grants to one queue take a bank's read-clock enable from
+       the macro's read data in the same cycle, a path shorter than the one
+       the plan named.
+     - medium
+     - No change. The path is a clock-gating check that sign-off times.
+     - partition sign-off, setup and gating slack (+52.5 ps at SS)
+     - no fault at sign-off
+   * - A stream of messages to one map bank loses up to 64 cycles an epoch to
+       the sweep, so the top then applies fewer than one message per cycle.
+     - medium
+     - No change to the map addressing. The bound is stated (specification,
+       Age sweep).
+     - ``+test=messages`` (985 messages per 1000 cycles on a one-bank stream)
+     - accepted
+   * - The hop table lowers a medium or high message when the egress is low,
+       although the requirements speak of raising it.
+     - low
+     - The table is the reference paper's, section III-B. The specification
+       now says that the combine can lower a level.
+     - ``+test=cases`` (case ``backlog``, every message and egress level)
+     - stated
+   * - The power plan counted fewer macro accesses and fewer top registers
+       than the design has.
+     - low
+     - The partition's power was measured at sign-off (29.2 mW with the
+       workload's activity, macros' added power included). The top's is not
+       measured yet.
+     - partition sign-off, power and IR
+     - open for the top
+   * - The floorplan placed the top registers in E and the spine count
+       placed them in C.
+     - low
+     - The registers stand in E. The spine count now takes its busiest cut at
+       the east edge of C.
+     - top placement
+     - fixed
