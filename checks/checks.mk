@@ -87,3 +87,16 @@ CI_STEPS := kit signoff-bench-voq_port signoff-bench-solstice_voq check-bad-inpu
 .PHONY: ci
 ci:
 	@MAKE="$(MAKE)" checks/run_steps.sh $(BUILD)/checks/ci $(CI_STEPS)
+
+# FULL SIGN-OFF
+# Both levels from a clean checkout to GDS, the sign-off command on each, then
+# the project's own checks on what they built.
+SIGNOFF_STEPS := signoff-voq_port signoff-solstice_voq \
+                 check-withdrawn check-slvt-voq_port check-placed-voq_port check-channels \
+                 check-scan-shift-voq_port check-scan-shift-solstice_voq \
+                 check-reset-xstate-voq_port check-reset-xstate-solstice_voq check-reset-xstate-voq_port-netlist \
+                 check-flat-timing check-ir-sum
+
+.PHONY: signoff
+signoff:
+	@MAKE="$(MAKE)" checks/run_steps.sh $(BUILD)/checks/signoff $(SIGNOFF_STEPS)
