@@ -19,7 +19,7 @@ module age_sweep (
   input  logic [15:0] count,
   input  logic        tick,
   input  logic [15:0] reload,
-  input  logic        last_tick_next,
+  input  logic        sweep_tick_next,
   input  logic        epoch_end,
 
   // initialisation
@@ -127,16 +127,18 @@ module age_sweep (
       assign mask[b][j] = (visited[2*j +: 2] == target) & ~(wr_same & map_wr_mask[j]);
     end
 
-    // The deadline holds next cycle when the words left equal the cycles left,
-    // that is count + pointer = 64 within a tick. Both outcomes of the grant are
-    // prepared, because the grant depends on the message register at the west
-    // end and arrives late. A tick period of 64 can start the last tick at the
-    // deadline.
+    // The deadline holds next cycle when the words left equal the cycles left
+    // in the second-to-last tick, that is count + pointer = 64. A sweep write
+    // reaches the banks a few cycles after its grant, so ending a tick early
+    // keeps every swept entry younger than 64 ticks when it lands. Both
+    // outcomes of the grant are prepared, because the grant depends on the
+    // message register at the west end and arrives late. A tick period of 64
+    // can start that tick at the deadline.
     assign pointer_step  = pointer[b] + 7'd1;
-    assign deadline_stay = last_tick_next & ~pointer[b][6]
+    assign deadline_stay = sweep_tick_next & ~pointer[b][6]
                          & (tick ? (reload == 16'd63) & (pointer[b][5:0] == 6'd0)
                                  : (count[15:7] == 9'd0) & (count[6:0] == 7'd64 - pointer[b]));
-    assign deadline_step = last_tick_next & ~pointer_step[6] & ~tick
+    assign deadline_step = sweep_tick_next & ~pointer_step[6] & ~tick
                          & (count[15:7] == 9'd0) & (count[6:0] == 7'd64 - pointer_step);
     assign pointer_next  = epoch_end ? 7'd0 : (grant[b] ? pointer_step : pointer[b]);
     assign deadline_next = ~epoch_end & (grant[b] ? deadline_step : deadline_stay);

@@ -57,6 +57,7 @@ module ahb_slave (
   logic       in_port;
   logic       top_mapped;
   logic       port_mapped;
+  logic       hreadyout;
   logic       bad;
   logic       accept;
   logic       partition_read;
@@ -71,6 +72,10 @@ module ahb_slave (
   assign bad         = (ahb_hsize != 3'b010) | (ahb_haddr[1:0] != 2'b00)
                      | (in_top & ~top_mapped) | (in_port & ~port_mapped);
   assign accept      = ahb_hsel & ahb_hready & ahb_htrans[1] & ahb_hreadyout;
+
+  // HREADYOUT falls with the region's reset a cycle before the slave is
+  // cleared, so no address phase is taken at the edge that resets it.
+  assign ahb_hreadyout = hreadyout & rst_n;
   assign read_index  = word[3:0];
 
   assign partition_read = ~ahb_hwrite & (in_route | in_port);
@@ -137,12 +142,12 @@ module ahb_slave (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state         <= IDLE;
-      ahb_hreadyout <= 1'b0;
+      hreadyout     <= 1'b0;
       ahb_hresp     <= 1'b0;
       top_write     <= 1'b0;
     end else begin
       state         <= state_next;
-      ahb_hreadyout <= init_done & ((state_next == IDLE) | (state_next == ERROR_SECOND));
+      hreadyout     <= init_done & ((state_next == IDLE) | (state_next == ERROR_SECOND));
       ahb_hresp     <= (state_next == ERROR_FIRST) | (state_next == ERROR_SECOND);
       top_write     <= accept & ~bad & ahb_hwrite & in_top & (word[3:0] != INDEX_AGE);
     end

@@ -26,6 +26,8 @@ module link_intake (
   output logic         msg_candidate  // the link is a candidate of the group
 );
 
+  logic [15:0] ready;
+
   localparam int NUM_LINKS = 16;
 
   // LINK BUFFERS
@@ -86,11 +88,15 @@ module link_intake (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      cong_in_ready <= '0;
+      ready <= '0;
     end else begin
-      cong_in_ready <= ready_next;
+      ready <= ready_next;
     end
   end
+
+  // Ready falls with the region's reset a cycle before the buffers are
+  // cleared, so no message is taken at the edge that resets them.
+  assign cong_in_ready = ready & {16{rst_n}};
 
   // HOP RULE
   // The level copy trails bl_level by one cycle and keeps the strip crossing

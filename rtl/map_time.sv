@@ -9,7 +9,7 @@ module map_time #(
   output logic [15:0] count,           // cycles left in the tick, less one
   output logic        tick,
   output logic [15:0] reload,          // count after a tick
-  output logic        last_tick_next,  // next cycle is in the last tick of an epoch
+  output logic        sweep_tick_next, // next cycle is in the second-to-last tick of an epoch
   output logic        epoch_end        // this cycle is the last of its epoch
 );
 
@@ -29,7 +29,7 @@ module map_time #(
   assign reload         = epoch_end ? programmed_less_one : period_less_one;
   assign count_next     = tick ? reload : count - 16'd1;
   assign now_next       = now + {5'd0, tick};
-  assign last_tick_next = (now_next[3:0] == 4'hf);
+  assign sweep_tick_next = (now_next[3:0] == 4'he);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -85,6 +85,12 @@ module solstice_voq
   );
 
   assign port_rst_n   = rst_out_n[7:0];
+
+  // Each partition's ready falls with its reset a cycle before the partition
+  // is cleared, so no descriptor is taken at the edge that resets it.
+  logic [7:0] partition_ready;
+
+  assign port_ready = partition_ready & port_rst_n;
   assign west_rst_n   = rst_out_n[RESET_WEST];
   assign centre_rst_n = rst_out_n[RESET_CENTRE];
   assign east_rst_n   = rst_out_n[RESET_EAST];
@@ -189,7 +195,7 @@ module solstice_voq
   logic [15:0] time_count;
   logic        tick;
   logic [15:0] tick_reload;
-  logic        last_tick_next;
+  logic        sweep_tick_next;
   logic        epoch_end;
   logic        init_busy;
   logic [5:0]  init_word;
@@ -235,7 +241,7 @@ module solstice_voq
     .count          (time_count),
     .tick           (tick),
     .reload         (tick_reload),
-    .last_tick_next (last_tick_next),
+    .sweep_tick_next (sweep_tick_next),
     .epoch_end      (epoch_end)
   );
 
@@ -253,7 +259,7 @@ module solstice_voq
     .count          (time_count),
     .tick           (tick),
     .reload         (tick_reload),
-    .last_tick_next (last_tick_next),
+    .sweep_tick_next (sweep_tick_next),
     .epoch_end      (epoch_end),
     .init_busy      (init_busy),
     .init_word      (init_word),
@@ -365,7 +371,7 @@ module solstice_voq
     .clk             (clk),
     .rst_n           (port_rst_n[0]),
     .port_valid      (port_valid[0]),
-    .port_ready      (port_ready[0]),
+    .port_ready      (partition_ready[0]),
     .port_desc       (port_desc[47:0]),
     .port_throttle   (port_throttle[1:0]),
     .xbar_req        (xbar_req[NQ*0 +: NQ]),
@@ -404,7 +410,7 @@ module solstice_voq
     .clk             (clk),
     .rst_n           (port_rst_n[1]),
     .port_valid      (port_valid[1]),
-    .port_ready      (port_ready[1]),
+    .port_ready      (partition_ready[1]),
     .port_desc       (port_desc[95:48]),
     .port_throttle   (port_throttle[3:2]),
     .xbar_req        (xbar_req[NQ*1 +: NQ]),
@@ -443,7 +449,7 @@ module solstice_voq
     .clk             (clk),
     .rst_n           (port_rst_n[2]),
     .port_valid      (port_valid[2]),
-    .port_ready      (port_ready[2]),
+    .port_ready      (partition_ready[2]),
     .port_desc       (port_desc[143:96]),
     .port_throttle   (port_throttle[5:4]),
     .xbar_req        (xbar_req[NQ*2 +: NQ]),
@@ -482,7 +488,7 @@ module solstice_voq
     .clk             (clk),
     .rst_n           (port_rst_n[3]),
     .port_valid      (port_valid[3]),
-    .port_ready      (port_ready[3]),
+    .port_ready      (partition_ready[3]),
     .port_desc       (port_desc[191:144]),
     .port_throttle   (port_throttle[7:6]),
     .xbar_req        (xbar_req[NQ*3 +: NQ]),
@@ -521,7 +527,7 @@ module solstice_voq
     .clk             (clk),
     .rst_n           (port_rst_n[4]),
     .port_valid      (port_valid[4]),
-    .port_ready      (port_ready[4]),
+    .port_ready      (partition_ready[4]),
     .port_desc       (port_desc[239:192]),
     .port_throttle   (port_throttle[9:8]),
     .xbar_req        (xbar_req[NQ*4 +: NQ]),
@@ -560,7 +566,7 @@ module solstice_voq
     .clk             (clk),
     .rst_n           (port_rst_n[5]),
     .port_valid      (port_valid[5]),
-    .port_ready      (port_ready[5]),
+    .port_ready      (partition_ready[5]),
     .port_desc       (port_desc[287:240]),
     .port_throttle   (port_throttle[11:10]),
     .xbar_req        (xbar_req[NQ*5 +: NQ]),
@@ -599,7 +605,7 @@ module solstice_voq
     .clk             (clk),
     .rst_n           (port_rst_n[6]),
     .port_valid      (port_valid[6]),
-    .port_ready      (port_ready[6]),
+    .port_ready      (partition_ready[6]),
     .port_desc       (port_desc[335:288]),
     .port_throttle   (port_throttle[13:12]),
     .xbar_req        (xbar_req[NQ*6 +: NQ]),
@@ -638,7 +644,7 @@ module solstice_voq
     .clk             (clk),
     .rst_n           (port_rst_n[7]),
     .port_valid      (port_valid[7]),
-    .port_ready      (port_ready[7]),
+    .port_ready      (partition_ready[7]),
     .port_desc       (port_desc[383:336]),
     .port_throttle   (port_throttle[15:14]),
     .xbar_req        (xbar_req[NQ*7 +: NQ]),
