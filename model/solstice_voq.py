@@ -400,14 +400,17 @@ class Block:
         mask = {}
         resetting = self.in_reset or (self.reset_fall is not None and k >= self.reset_fall)
         early = self.reset_fall is not None and k < self.reset_fall + 3
+        # Ready outputs fall with the registered reset, a cycle before the edge that resets their logic
+        gated = self.reset_fall is not None and k >= self.reset_fall + 2
         for part in self.parts:
             i = part.index
             if resetting:
                 zero = not early
-                for field, width in ((F_PREADY, 1), (F_REQ, self.queues_total), (F_MORE, self.queues_total),
-                                     (F_DVALID, 1)):
+                for field, width in ((F_REQ, self.queues_total), (F_MORE, self.queues_total), (F_DVALID, 1)):
                     exp[(field, i)] = 0
                     mask[(field, i)] = (1 << width) - 1 if zero else 0
+                exp[(F_PREADY, i)] = 0
+                mask[(F_PREADY, i)] = 1 if gated else 0
                 exp[(F_THROTTLE, i)] = 0
                 mask[(F_THROTTLE, i)] = 0
                 exp[(F_DESC, i)] = 0
@@ -431,13 +434,13 @@ class Block:
             mask[(F_DESC, i)] = (1 << 48) - 1 if out is not None else 0
         if resetting:
             exp[(F_CREADY, 0)] = 0
-            mask[(F_CREADY, 0)] = 0 if early else 0xFFFF
+            mask[(F_CREADY, 0)] = 0xFFFF if gated else 0
             exp[(F_UPVALID, 0)] = 0
             mask[(F_UPVALID, 0)] = 0 if early else 1
             exp[(F_UPMSG, 0)] = 0
             mask[(F_UPMSG, 0)] = 0
             exp[(F_HREADYOUT, 0)] = 0
-            mask[(F_HREADYOUT, 0)] = 0 if early else 1
+            mask[(F_HREADYOUT, 0)] = 1 if gated else 0
             exp[(F_HRESP, 0)] = 0
             mask[(F_HRESP, 0)] = 0
             exp[(F_HRDATA, 0)] = 0
