@@ -1165,9 +1165,12 @@ class Block:
                  "NUM_CLASSES": self.classes}
 
         def number(text):
-            # names of sizes, and CLASS:EGRESS for a queue number
+            # names of sizes, NAME-N, and CLASS:EGRESS for a queue number
             if text in names:
                 return names[text]
+            if text.split("-", 1)[0] in names:
+                name, less = text.split("-", 1)
+                return names[name] - int(less, 0)
             if ":" in text:
                 klass, egress = (int(part, 0) for part in text.split(":"))
                 return min(klass, self.classes - 1) * EGRESS + egress
