@@ -83,8 +83,9 @@ endef
 $(VOQ_PORT_VIEW_FILES) &: $(VOQ_PORT_RESULTS)/6_final.def flow/voq_port/views.tcl
 	rm -rf $(VOQ_PORT_VIEWS) && mkdir -p $(VOQ_PORT_VIEWS)
 	$(call write_partition_view,slow,$(SLOW_LIBS))
+	$(call write_partition_view,typical,$(TYPICAL_CORNER_LIBS))
 	$(call write_partition_view,fast,$(FAST_CORNER_LIBS))
-	grep -h "^View" $(VOQ_PORT_VIEWS)/slow.log $(VOQ_PORT_VIEWS)/fast.log
+	grep -h "^View" $(VOQ_PORT_VIEWS)/slow.log $(VOQ_PORT_VIEWS)/typical.log $(VOQ_PORT_VIEWS)/fast.log
 
 # EQUIVALENCE
 # The checker refuses paths through links and inputs in its own folder, so it
