@@ -136,7 +136,8 @@ gds-voq_port: $(VOQ_PORT_RESULTS)/6_final.gds
 # The abstract and one Liberty model for each corner, each corner in a session
 # of its own, from the final database and its extracted parasitics.
 VOQ_PORT_VIEWS := $(BUILD)/voq_port/views
-VOQ_PORT_VIEW_FILES := $(addprefix $(VOQ_PORT_VIEWS)/,voq_port.lef voq_port_slow.lib voq_port_fast.lib)
+VOQ_PORT_VIEW_FILES := $(addprefix $(VOQ_PORT_VIEWS)/,voq_port.lef voq_port_slow.lib voq_port_typical.lib voq_port_fast.lib)
+TYPICAL_CORNER_LIBS = $(subst _SS_,_TT_,$(SLOW_LIBS))
 FAST_CORNER_LIBS = $(subst _SS_,_FF_,$(SLOW_LIBS))
 
 .PHONY: abstract-voq_port

@@ -11,13 +11,21 @@ export SDC_FILE = $(firstword $(wildcard $(PROJECT_DIR)/flow/constraints/solstic
                              $(PROJECT_DIR)/build/solstice_voq/clock_only.sdc)
 
 # LIBRARIES
-# The partitions are read as their hand-off abstract and slow-corner model.
+# The partitions are read as their hand-off abstract and timing models.
 TOP_VIEWS = $(PROJECT_DIR)/build/voq_port/views
 
 export CORNER          = WC
 export ASAP7_USE_VT    = RVT LVT SLVT
 export ADDITIONAL_LEFS = $(TOP_VIEWS)/voq_port.lef
 export ADDITIONAL_LIBS = $(TOP_VIEWS)/voq_port_slow.lib
+export ADDITIONAL_GDS  = $(PROJECT_DIR)/build/voq_port/orfs/results/asap7/voq_port/base/6_final.gds
+
+# CORNERS
+# Setup is repaired at SS, and hold at SS and FF, each corner with its own
+# model of the partition.
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TOP_VIEWS)/voq_port_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TOP_VIEWS)/voq_port_fast.lib
 
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFL* SDFL*
 
@@ -54,9 +62,53 @@ export MIN_CLK_ROUTING_LAYER = M4
 # Ports that go straight to a partition pin are plain wires of about 12 um.
 export PLACE_DENSITY         = 0.60
 export DONT_BUFFER_PORTS     = 1
+export PRE_GLOBAL_PLACE_TCL  = $(TOP_FLOW)/scan_enable.tcl
 export POST_RESIZE_TCL       = $(TOP_FLOW)/long_wires.tcl
 # A BUFx6f at SS on the kit's signal wire (32 ohm and 0.17 fF per um) gives
 # the least delay per micron with a repeater every 90 um or so.
 export TOP_REPEATER_SPACING  = 90
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW)/save_detail_place.tcl
+export PRE_REPAIR_TIMING_POST_PLACE_TCL  = $(TOP_FLOW)/scan_enable.tcl
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(TOP_FLOW)/save_place_repair.tcl
+
+# SCAN
+# The partitions' chains are joined through the top's flops after global
+# placement, from the chain order that the partition flow wrote.
+export POST_GLOBAL_PLACE_TCL     = $(TOP_FLOW)/scan_stitch.tcl
+export TOP_PARTITION_SCAN_CHAINS = $(PROJECT_DIR)/build/voq_port/orfs/results/asap7/voq_port/base/scan_chains.txt
+
+# CLOCK TREE
+# The trunk to the partitions and the branches to the regions are placed by
+# clock_tree.tcl, and the tree builder grows the trees below the branches.
+# Timing is repaired in the tree's own hook, after the branches are delayed
+# to the partitions' register arrival and the constraints are read again.
+export SKIP_CTS_REPAIR_TIMING = 1
+export PORT_CONSTRAINTS       = $(SDC_FILE)
+export PRE_CTS_TCL            = $(TOP_FLOW)/clock_tree.tcl
+export POST_CTS_TCL           = $(TOP_FLOW)/clock_repair.tcl
+export SETUP_SLACK_MARGIN     = 10
+
+# Repaired to a hold margin of 10 ps, the extracted layout still missed hold
+# by up to 8 ps at FF (cong_in_valid into u_link_intake). At 20 ps the flow's
+# final report leaves 4.7 ps.
+export HOLD_SLACK_MARGIN      = 20
+
+# The trunk gets a repeater every 100 um or less. The delay cell is a small
+# buffer of about 23 ps at SS and 11 ps at FF.
+export TOP_CLOCK_REPEATER_SPACING = 100
+export TOP_CLOCK_DELAY_CELL       = BUFx2_ASAP7_75t_R
+export TOP_CLOCK_DELAY_STEP       = 23
+
+# ROUTING
+export PRE_GLOBAL_ROUTE_TCL  = $(TOP_FLOW)/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/save_global_route.tcl
+export POST_DETAIL_ROUTE_TCL = $(TOP_FLOW)/save_detail_route.tcl
+
+# FILL AND FINAL
+export POST_FILLCELL_TCL     = $(TOP_FLOW)/save_fill.tcl
+export PRE_FINAL_REPORT_TCL  = $(TOP_FLOW)/supply_layers.tcl
+export POST_FINAL_REPORT_TCL = $(TOP_FLOW)/final_timing.tcl
+
+# The partition's register files and route table have no layout in the kit
+# and stay empty boxes in its GDS.
+export GDS_ALLOW_EMPTY = fake.*

@@ -1,5 +1,9 @@
 set block [ord::get_db_block]
 
+# SCAN FLOPS
+# The swap comes first, so that the regions take the scan flops.
+source [file join [file dirname [info script]] scan_swap.tcl]
+
 proc dbu {microns} {
   return [ord::microns_to_dbu $microns]
 }
@@ -225,6 +229,24 @@ proc region_vote {members} {
   return $best
 }
 
+# A gate that drives a north or south pin (the reset gate of a partition's
+# ready) stays out of every region, so that it is placed at that pin.
+set at_pins 0
+foreach inst $glue {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach bterm [[$iterm getNet] getBTerms] {
+      set box [$bterm getBBox]
+      if {[$box xMin] > $west_x && [$box xMax] < $east_x} {
+        dict set region_of $inst none
+        incr at_pins
+      }
+    }
+  }
+}
+
 set by_driver 0
 set by_load 0
 foreach {side counter} {drivers by_driver loads by_load} {
@@ -268,12 +290,15 @@ proc sized_area {master} {
 
 foreach inst $cells {
   set region_name [dict get $region_of $inst]
+  if {$region_name eq "none"} {
+    continue
+  }
   [dict get $groups $region_name] addInst $inst
   dict incr cell_count $region_name
   dict incr cell_area $region_name [sized_area [$inst getMaster]]
 }
 puts "Region members: $named by module name, of the top's glue $by_driver by driver,\
-  $by_load by load and $by_default by default"
+  $by_load by load and $by_default by default; $at_pins gates stand at their pins"
 
 # Utilization against the target
 foreach region_name [dict keys $region_boxes] {

@@ -73,6 +73,26 @@ foreach name $free_ports {
       lappend partition_pins $iterm
     }
   }
+  # A ready output passes one gate that holds it low in reset, so its pin
+  # faces the partition pin behind that gate.
+  if {[llength $partition_pins] == 0} {
+    foreach iterm [[[$block findBTerm $name] getNet] getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      foreach input [[$iterm getInst] getITerms] {
+        if {![$input isInputSignal] || [$input getNet] eq "NULL"} {
+          continue
+        }
+        foreach other [[$input getNet] getITerms] {
+          set same_name [string equal [[$other getMTerm] getName] [regsub {\[.*} $name ""]]
+          if {[[[$other getInst] getMaster] isBlock] && $same_name} {
+            lappend partition_pins $other
+          }
+        }
+      }
+    }
+  }
   if {[llength $partition_pins] != 1} {
     error "$name is wired to [llength $partition_pins] partition pins and has no edge of its own"
   }

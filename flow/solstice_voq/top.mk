@@ -4,23 +4,28 @@ SOLSTICE_VOQ_RESULTS := $(SOLSTICE_VOQ_ORFS)/results/asap7/solstice_voq/base
 SOLSTICE_VOQ_REPORTS := $(SOLSTICE_VOQ_ORFS)/reports/asap7/solstice_voq/base
 
 # FLOORPLAN AND PLACEMENT
-SOLSTICE_VOQ_FLOORPLAN_FILES := $(addprefix flow/solstice_voq/,config.mk floorplan.tcl pins.tcl \
+SOLSTICE_VOQ_FLOORPLAN_FILES := $(addprefix flow/solstice_voq/,config.mk floorplan.tcl scan_swap.tcl pins.tcl \
 	pdn.tcl save_floorplan.tcl)
-SOLSTICE_VOQ_PLACE_FILES := $(addprefix flow/solstice_voq/,long_wires.tcl save_detail_place.tcl save_place_repair.tcl \
-	placed_timing.tcl)
+SOLSTICE_VOQ_PLACE_FILES := $(addprefix flow/solstice_voq/,scan_stitch.tcl long_wires.tcl save_detail_place.tcl \
+	save_place_repair.tcl placed_timing.tcl)
 
-# The partitions are read as their hand-off abstract and timing models.
+# The partitions are read as their hand-off abstract and timing models. The
+# typical model serves sign-off's power run alone.
 $(BUILD)/solstice_voq/floorplan.inputs: $(TOP_NETLIST) $(TOP_SDC) $(SOLSTICE_VOQ_FLOORPLAN_FILES) \
-		$(VOQ_PORT_VIEW_FILES) $(KIT_STAMP)
+		$(filter-out %_typical.lib,$(VOQ_PORT_VIEW_FILES)) $(KIT_STAMP)
 	$(content_stamp)
 
-$(BUILD)/solstice_voq/place.inputs: $(SOLSTICE_VOQ_RESULTS)/2_floorplan.def $(SOLSTICE_VOQ_PLACE_FILES)
+# The top's chains take in the partition's chain order.
+$(BUILD)/solstice_voq/place.inputs: $(SOLSTICE_VOQ_RESULTS)/2_floorplan.def $(SOLSTICE_VOQ_PLACE_FILES) \
+		$(VOQ_PORT_RESULTS)/scan_chains.txt
 	$(content_stamp)
 
 ORFS_SOLSTICE_VOQ = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(abspath flow/solstice_voq/config.mk) \
 	WORK_HOME=$(abspath $(SOLSTICE_VOQ_ORFS)) \
 	OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(NUM_CORES)
+
+include tools/top_backend.mk
 
 .PHONY: floorplan-solstice_voq place-solstice_voq
 floorplan-solstice_voq: $(SOLSTICE_VOQ_RESULTS)/2_floorplan.def
@@ -36,18 +41,86 @@ $(SOLSTICE_VOQ_RESULTS)/2_floorplan.def: $(BUILD)/solstice_voq/floorplan.inputs
 	$(ORFS_SOLSTICE_VOQ) do-1_synth do-floorplan
 	grep -h "^Region\|^Spine\|^Placed" $(SOLSTICE_VOQ_ORFS)/logs/asap7/solstice_voq/base/2_1_floorplan.log
 
-# A timing repair on the placed top is reported beside the plain placement,
-# which the tree step takes as it stands.
-$(SOLSTICE_VOQ_RESULTS)/3_5_place_dp.def: $(BUILD)/solstice_voq/place.inputs
-	rm -f $(SOLSTICE_VOQ_RESULTS)/3_*
+# The placement is repaired for timing once more, and the repaired database
+# becomes 3_place.odb, which the tree step reads.
+$(SOLSTICE_VOQ_RESULTS)/3_5_place_dp.def $(SOLSTICE_VOQ_RESULTS)/3_6_place_repair_timing.def &: \
+		$(BUILD)/solstice_voq/place.inputs
+	rm -f $(SOLSTICE_VOQ_RESULTS)/3_* $(SOLSTICE_VOQ_RESULTS)/scan_chains.txt
 	$(ORFS_SOLSTICE_VOQ) do-place do-3_6_place_repair_timing
+	cp $(SOLSTICE_VOQ_RESULTS)/3_6_place_repair_timing.odb $(SOLSTICE_VOQ_RESULTS)/3_place.odb
 	cat $(SOLSTICE_VOQ_REPORTS)/3_regions.rpt
 	grep -H "^tns\|^wns\|^worst slack" $(SOLSTICE_VOQ_REPORTS)/3_placed_timing.rpt \
 		$(SOLSTICE_VOQ_REPORTS)/3_repaired_timing.rpt
 
-# PICTURE
-.PHONY: image-solstice_voq
+# CLOCK TREE, ROUTING AND FINAL
+# Each stage is stamped with the DEF of the stage before it, its hooks and the
+# settings, and restarts from the saved database of that stage. The timing
+# summary is the partition flow's.
+SOLSTICE_VOQ_SUMMARY      := flow/voq_port/timing_summary.tcl
+SOLSTICE_VOQ_CTS_FILES    := $(addprefix flow/solstice_voq/,clock_tree.tcl clock_repair.tcl clock_balance.tcl \
+	scan_enable.tcl) $(SOLSTICE_VOQ_SUMMARY)
+SOLSTICE_VOQ_GRT_FILES    := $(addprefix flow/solstice_voq/,global_route.tcl save_global_route.tcl \
+	scan_enable.tcl) $(SOLSTICE_VOQ_SUMMARY)
+SOLSTICE_VOQ_ROUTE_FILES  := $(addprefix flow/solstice_voq/,save_detail_route.tcl save_fill.tcl)
+SOLSTICE_VOQ_FINAL_FILES  := $(addprefix flow/solstice_voq/,supply_layers.tcl final_timing.tcl) \
+	$(SOLSTICE_VOQ_SUMMARY)
+
+$(BUILD)/solstice_voq/cts.inputs: $(SOLSTICE_VOQ_RESULTS)/3_6_place_repair_timing.def $(TOP_SDC) \
+		$(SOLSTICE_VOQ_CTS_FILES) flow/solstice_voq/config.mk tools/top_backend.mk $(KIT_STAMP)
+	$(content_stamp)
+
+$(BUILD)/solstice_voq/grt.inputs: $(SOLSTICE_VOQ_RESULTS)/4_cts.def $(SOLSTICE_VOQ_GRT_FILES) \
+		flow/solstice_voq/config.mk $(KIT_STAMP)
+	$(content_stamp)
+
+$(BUILD)/solstice_voq/route.inputs: $(SOLSTICE_VOQ_RESULTS)/5_1_grt.def $(SOLSTICE_VOQ_ROUTE_FILES) \
+		flow/solstice_voq/config.mk $(KIT_STAMP)
+	$(content_stamp)
+
+$(BUILD)/solstice_voq/final.inputs: $(SOLSTICE_VOQ_RESULTS)/5_3_fillcell.def $(SOLSTICE_VOQ_FINAL_FILES) \
+		flow/solstice_voq/config.mk $(KIT_STAMP)
+	$(content_stamp)
+
+.PHONY: cts-solstice_voq grt-solstice_voq route-solstice_voq final-solstice_voq gds-solstice_voq
+cts-solstice_voq: $(SOLSTICE_VOQ_RESULTS)/4_cts.def
+grt-solstice_voq: $(SOLSTICE_VOQ_RESULTS)/5_1_grt.def
+route-solstice_voq: $(SOLSTICE_VOQ_RESULTS)/5_3_fillcell.def
+final-solstice_voq: $(SOLSTICE_VOQ_RESULTS)/6_final.def
+gds-solstice_voq: $(SOLSTICE_VOQ_RESULTS)/6_final.gds
+
+SOLSTICE_VOQ_LOGS := $(SOLSTICE_VOQ_ORFS)/logs/asap7/solstice_voq/base
+
+$(SOLSTICE_VOQ_RESULTS)/4_cts.def: $(BUILD)/solstice_voq/cts.inputs
+	$(ORFS_SOLSTICE_VOQ) do-4_1_cts do-4_cts
+	grep -h "FLW-094\|CTS-0901" $(SOLSTICE_VOQ_LOGS)/4_1_cts.log | tail -12 || true
+	sed -n '/AFTER REPAIR/,/^Startpoint/p' $(SOLSTICE_VOQ_REPORTS)/4_cts_timing.rpt | grep "^tns\|^wns\|^worst\|^scan_en"
+
+$(SOLSTICE_VOQ_RESULTS)/5_1_grt.def: $(BUILD)/solstice_voq/grt.inputs
+	$(ORFS_SOLSTICE_VOQ) do-5_1_grt
+	grep -h "overflow\|GRT-0018\|RSZ-0032" $(SOLSTICE_VOQ_LOGS)/5_1_grt.log | tail -6 || true
+	grep "^tns\|^wns\|^worst\|^scan_en" $(SOLSTICE_VOQ_REPORTS)/5_global_route_timing.rpt
+
+$(SOLSTICE_VOQ_RESULTS)/5_3_fillcell.def: $(BUILD)/solstice_voq/route.inputs
+	$(ORFS_SOLSTICE_VOQ) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	grep -h "DRT-0199\|violation" $(SOLSTICE_VOQ_LOGS)/5_2_route.log | tail -3 || true
+
+$(SOLSTICE_VOQ_RESULTS)/6_final.def: $(BUILD)/solstice_voq/final.inputs
+	$(ORFS_SOLSTICE_VOQ) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	grep "^tns\|^wns\|^worst\|^scan_en" $(SOLSTICE_VOQ_REPORTS)/6_final_timing.rpt
+
+# The partition's routed GDS is merged in by the flow's GDS step.
+$(SOLSTICE_VOQ_RESULTS)/6_final.gds: $(SOLSTICE_VOQ_RESULTS)/6_final.def $(VOQ_PORT_RESULTS)/6_final.gds
+	$(ORFS_SOLSTICE_VOQ) do-gds
+
+# SIGN-OFF RUN
+.PHONY: signoff-solstice_voq
+signoff-solstice_voq: $(SOLSTICE_VOQ_RESULTS)/6_final.gds
+	$(SIGNOFF) run signoff/solstice_voq.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/solstice_voq
+
+# PICTURES
+.PHONY: image-solstice_voq image-solstice_voq-routed
 image-solstice_voq: doc/images/solstice_voq_placed.png
+image-solstice_voq-routed: doc/images/solstice_voq_routed.png
 
 doc/images/solstice_voq_placed.png: $(SOLSTICE_VOQ_RESULTS)/3_5_place_dp.def flow/solstice_voq/save_image.tcl
 	@mkdir -p $(@D)
@@ -56,3 +129,11 @@ doc/images/solstice_voq_placed.png: $(SOLSTICE_VOQ_RESULTS)/3_5_place_dp.def flo
 		$(VOQ_PORT_VIEWS)/voq_port.lef" \
 		openroad -no_init -exit flow/solstice_voq/save_image.tcl > $(BUILD)/solstice_voq/image.log 2>&1
 	magick $(BUILD)/solstice_voq/placed.png -colors 16 $@
+
+doc/images/solstice_voq_routed.png: $(SOLSTICE_VOQ_RESULTS)/6_final.def flow/solstice_voq/routed_image.tcl
+	@mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$< IMAGE_PNG=$(BUILD)/solstice_voq/routed.png \
+	IMAGE_LEFS="$(KIT)/lef/asap7_tech_1x_201209.lef $(wildcard $(KIT)/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
+		$(VOQ_PORT_VIEWS)/voq_port.lef" \
+		openroad -no_init -exit flow/solstice_voq/routed_image.tcl > $(BUILD)/solstice_voq/routed_image.log 2>&1
+	magick $(BUILD)/solstice_voq/routed.png -colors 32 $@

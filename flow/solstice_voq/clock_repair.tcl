@@ -1,0 +1,59 @@
+source [file join [file dirname [info script]] clock_balance.tcl]
+source [file join [file dirname [info script]] .. voq_port timing_summary.tcl]
+
+# BRANCH DELAYS
+# Each register branch is delayed, by buffers behind its first cell, until
+# its registers' mean arrival at SS meets that of the partitions' registers.
+# A branch that is later than the partitions on its own delays the trunk
+# instead, ahead of its split.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set report $::env(REPORTS_DIR)/4_cts_timing.rpt
+file delete $report
+write_clock_balance $report "TREE AS BUILT"
+
+set ::clock_delay_cells {}
+balance_clock_branches
+detailed_placement
+foreach inst $::clock_delay_cells {
+  $inst setPlacementStatus FIRM
+}
+estimate_parasitics -placement
+write_clock_balance $report "BRANCHES DELAYED"
+
+# CONSTRAINTS WITH THE TREE
+# With ::clock_tree_built set, the SDC takes every port budget from the mean
+# clock arrival at the registers. The flow has dropped SDC_FILE by now, so the
+# file comes under a name of its own.
+set ::clock_tree_built 1
+read_sdc $::env(PORT_CONSTRAINTS)
+source [file join [file dirname [info script]] scan_enable.tcl]
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+write_timing_summary $report "BEFORE REPAIR"
+
+# NORTH PORT WIRES
+# The plain wires from the north pins down to the partitions' port pins cross
+# the spine, where a hold buffer stands on the way, so they are opened to
+# the repair. Their hold misses at FF (up to 26 ps) come from the trunk's
+# on-chip variation, which the partition's input budget leaves out. The
+# south wires stay untouchable, because no row lies between a partition and
+# the die's south edge.
+set block [ord::get_db_block]
+set die_top [[$block getDieArea] yMax]
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$net isDoNotTouch] && [[$bterm getBBox] yMax] >= $die_top} {
+    $net setDoNotTouch 0
+  }
+}
+
+# REPAIR
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+write_timing_summary $report "AFTER REPAIR"
+write_clock_balance $report "AFTER REPAIR"
+
+write_def $::env(RESULTS_DIR)/4_cts.def

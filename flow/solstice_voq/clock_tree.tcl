@@ -1,0 +1,220 @@
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+proc dbu {microns} {
+  return [ord::microns_to_dbu $microns]
+}
+
+# Setup from scan_en stays out of view here too, where the tree builder
+# times data paths.
+source [file join [file dirname [info script]] scan_enable.tcl]
+
+# CLOCK WIRES
+# The platform prices clock wires at about 51 ohm/um, while the trunk and the
+# trees are routed on M4 and above. M5's values are used instead.
+set_wire_rc -clock -layer M5
+
+# SOURCE AND SINKS
+set clock_port [$block findBTerm clk]
+set clock_net [$clock_port getNet]
+set port_box [$clock_port getBBox]
+set root_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+
+set partition_pins {}
+set latch_pins {}
+set register_pins {}
+foreach iterm [$clock_net getITerms] {
+  if {![$iterm isInputSignal]} {
+    continue
+  }
+  set inst [$iterm getInst]
+  set master_name [[$inst getMaster] getName]
+  if {[[$inst getMaster] isBlock]} {
+    set box [$iterm getBBox]
+    lappend partition_pins [list [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMax] $iterm]
+  } elseif {[string match DLL* $master_name]} {
+    lappend latch_pins $iterm
+  } else {
+    lappend register_pins $iterm
+  }
+}
+set partition_pins [lsort -integer -index 0 $partition_pins]
+if {[llength $partition_pins] != 8} {
+  utl::error FLW 930 "clk reaches [llength $partition_pins] partition pins, not 8"
+}
+
+# Trunk cells stand in the middle of the spine, between the partitions' north
+# edge and the die's.
+set partition_top [lindex $partition_pins 0 1]
+set die_top [[$block getDieArea] yMax]
+set trunk_y [expr {($partition_top + $die_top) / 2}]
+
+# CELLS BY HAND
+set trunk_master [$db findMaster BUFx12f_ASAP7_75t_R]
+set node_master [$db findMaster BUFx16f_ASAP7_75t_R]
+set repeater_spacing [dbu $::env(TOP_CLOCK_REPEATER_SPACING)]
+set ::clock_trunk_cells {}
+
+proc clock_buffer {name master x y input_net} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block $master $name]
+  set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+  set x [expr {$x - [$master getWidth] / 2}]
+  $inst setLocation [expr {$x - $x % $site_width}] $y
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input_net
+  set output_net [odb::dbNet_create $block ${name}_net]
+  $output_net setSigType CLOCK
+  [$inst findITerm Y] connect $output_net
+  lappend ::clock_trunk_cells $inst
+  return $output_net
+}
+
+# A wire longer than the repeater spacing gets evenly spaced repeaters, so
+# that every branch of a level has the same count and length.
+proc repeated_wire {name master from_x to_x y input_net spacing} {
+  set count [expr {int(ceil(abs($to_x - $from_x) / double($spacing))) - 1}]
+  set net $input_net
+  for {set index 1} {$index <= $count} {incr index} {
+    set x [expr {$from_x + ($to_x - $from_x) * $index / ($count + 1)}]
+    set net [clock_buffer ${name}_repeater$index $master $x $y $net]
+  }
+  return $net
+}
+
+# ROOT
+set root_net [clock_buffer clk_root $node_master $root_x $trunk_y $clock_net]
+
+# PARTITION TRUNK
+# A binary tree over the eight partition pins, west to east. Each node
+# stands midway between the outermost pins below it, so the four paths of a
+# half see the same wire and the same cells. The partitions stand on an even
+# pitch on either side of C, so both halves are alike.
+proc trunk_branch {name pins from_x input_net masters y spacing} {
+  lassign $masters master node_master
+  set node_x [expr {([lindex $pins 0 0] + [lindex $pins end 0]) / 2}]
+  set net [repeated_wire $name $master $from_x $node_x $y $input_net $spacing]
+  if {[llength $pins] == 2} {
+    set net [clock_buffer $name $node_master $node_x $y $net]
+    foreach pin $pins {
+      [lindex $pin 2] disconnect
+      [lindex $pin 2] connect $net
+    }
+    return [list [list $node_x $net]]
+  }
+  set net [clock_buffer $name $master $node_x $y $net]
+  set half [expr {[llength $pins] / 2}]
+  return [concat \
+    [trunk_branch ${name}0 [lrange $pins 0 $half-1] $node_x $net $masters $y $spacing] \
+    [trunk_branch ${name}1 [lrange $pins $half end] $node_x $net $masters $y $spacing]]
+}
+
+set pair_nodes {}
+foreach {name first last} {clk_trunk0 0 3 clk_trunk1 4 7} {
+  lappend pair_nodes {*}[trunk_branch $name [lrange $partition_pins $first $last] $root_x $root_net \
+    [list $trunk_master $node_master] $trunk_y $repeater_spacing]
+}
+
+# LOCKUP LATCHES
+# Each closes on the rising edge at its partition pair's pin arrival, well
+# before the partition registers that launch into it, so it hangs on the
+# node of that pair.
+foreach iterm $latch_pins {
+  lassign [[$iterm getInst] getLocation] x y
+  set nearest [lindex [lsort -integer -index 0 [lmap node $pair_nodes {
+    list [expr {abs($x - [lindex $node 0])}] [lindex $node 1]
+  }]] 0 1]
+  $iterm disconnect
+  $iterm connect $nearest
+}
+
+# REGISTER BRANCHES
+# Each region's registers hang on one branch net, and its clock gates on
+# another, each fed from the root by a repeated wire in the spine. The tree
+# builder grows a tree below each, and the clock repair step delays each
+# branch so that its registers see the partitions' own register arrival.
+proc region_of {inst branch_x} {
+  set group [$inst getGroup]
+  if {$group ne "NULL"} {
+    return [$group getName]
+  }
+  lassign [$inst getLocation] x y
+  set nearest {}
+  dict for {region_name region_x} $branch_x {
+    lappend nearest [list [expr {abs($x - $region_x)}] $region_name]
+  }
+  return [lindex [lsort -integer -index 0 $nearest] 0 1]
+}
+
+set branch_x {}
+foreach region [$block getRegions] {
+  set box [lindex [$region getBoundaries] 0]
+  dict set branch_x [$region getName] [expr {([$box xMin] + [$box xMax]) / 2}]
+}
+
+set branch_nets {}
+set gated_nets {}
+foreach iterm $register_pins {
+  set inst [$iterm getInst]
+  set region_name [region_of $inst $branch_x]
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    set branch clk_${region_name}_gates
+    lappend gated_nets [[$inst findITerm GCLK] getNet]
+  } else {
+    set branch clk_$region_name
+  }
+  if {![dict exists $branch_nets $branch]} {
+    set region_x [dict get $branch_x $region_name]
+    set net [repeated_wire $branch $trunk_master $root_x $region_x $trunk_y $root_net $repeater_spacing]
+    dict set branch_nets $branch [clock_buffer $branch $trunk_master $region_x $trunk_y $net]
+  }
+  $iterm disconnect
+  $iterm connect [dict get $branch_nets $branch]
+}
+
+# REGIONS
+# The fenced regions have served placement. Left in place, they keep the tree
+# builder's cells out, so that the leaves stood in the spine and drove edges
+# of 300 ps into the regions. They are removed before the tree is built.
+foreach group [$block getGroups] {
+  foreach inst [$group getInsts] {
+    $group removeInst $inst
+  }
+  odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
+
+# The cells placed by hand are legalized where they stand, then made firm,
+# because the tree builder otherwise moves them along the spine, up to 340 um
+# in one trial. They and every net between them are marked untouchable once
+# wired, so that the tree builder and the repairs leave them as they are.
+# The branch nets stay free for the tree builder.
+detailed_placement
+foreach inst $::clock_trunk_cells {
+  $inst setPlacementStatus FIRM
+  $inst setDoNotTouch 1
+  set net [[$inst findITerm Y] getNet]
+  if {$net ni [dict values $branch_nets]} {
+    $net setDoNotTouch 1
+  }
+}
+global_connect
+
+# TREES
+# The tree builder grows a tree on each branch net and below each clock gate.
+# Without the list it would buffer the trunk again. The trees get no
+# non-default rule: with double spacing on 820 clock nets, global routing
+# asked up to 142% of the vertical tracks in W and overflowed by 25,000
+# tracks. Without it, 8 gcell edges stayed over their adjusted capacity.
+set tree_nets [lmap net [concat [dict values $branch_nets] $gated_nets] {$net getName}]
+set ::env(CTS_ARGS) [concat [list -clk_nets $tree_nets -apply_ndr none] [env_var_or_empty CTS_ARGS]]
+set ::clock_branches [dict keys $branch_nets]
+set ::clock_branch_nets {}
+dict for {branch net} $branch_nets {
+  lappend ::clock_branch_nets [$net getName]
+  set ::clock_branch_of_net([$net getName]) $branch
+}
+utl::info FLW 931 "clock trunk: [llength $pair_nodes] pair nodes, [llength $latch_pins] lockup latches,\
+  branches [join $::clock_branches {, }], [llength $gated_nets] gated nets"

@@ -1,0 +1,14 @@
+source [file join [file dirname [info script]] .. voq_port timing_summary.tcl]
+
+# PARASITICS BY CORNER
+# The kit has one set of extraction rules. The file is read for each corner by
+# name, so that the fast corner's hold is not timed on other wire values.
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
+}
+
+set report $::env(REPORTS_DIR)/6_final_timing.rpt
+file delete $report
+write_timing_summary $report "FINAL, EXTRACTED"
+report_clock_skew >> $report
+report_clock_skew -hold >> $report
