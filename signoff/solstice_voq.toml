@@ -95,6 +95,17 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the top's registers are swapped for scan flops in layout and joined with the partitions' chains into sixteen chains"
 
+# STRUCTURE
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches, open while clk is low, where a top chain crosses from one partition to the next"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[12]", "ahb_haddr[13]", "ahb_haddr[14]", "ahb_haddr[15]", "ahb_haddr[16]", "ahb_haddr[17]", "ahb_haddr[18]", "ahb_haddr[19]", "ahb_haddr[20]", "ahb_haddr[21]", "ahb_haddr[22]", "ahb_haddr[23]", "ahb_haddr[24]", "ahb_haddr[25]", "ahb_haddr[26]", "ahb_haddr[27]", "ahb_haddr[28]", "ahb_haddr[29]", "ahb_haddr[30]", "ahb_haddr[31]", "ahb_hburst", "ahb_hprot", "ahb_htrans[0]"]
+reason = "the slave decodes a 4 KB window (HADDR[11:2]) with HSEL, ignores HBURST and HPROT, and tells a transfer by HTRANS[1] alone, as the specification says"
+
 # RESET
 [[crossing]]
 scheme = "reset"
