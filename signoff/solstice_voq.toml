@@ -90,10 +90,10 @@ model = ["macros/fakeram7_256x32.v"]
 
 # SCAN
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_port*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the top's registers are swapped for scan flops in layout and joined with the partitions' chains into sixteen chains"
+reason = "the top's registers are swapped for scan flops in layout and joined with the partitions' chains into sixteen chains, which rewires the partitions' scan inputs; with scan_en low they select nothing"
 
 # STRUCTURE
 [[allow]]
