@@ -88,10 +88,11 @@ export PRE_CTS_TCL            = $(TOP_FLOW)/clock_tree.tcl
 export POST_CTS_TCL           = $(TOP_FLOW)/clock_repair.tcl
 export SETUP_SLACK_MARGIN     = 10
 
-# Repaired to a hold margin of 10 ps, the extracted layout still missed hold
-# by up to 8 ps at FF (cong_in_valid into u_link_intake). At 20 ps the flow's
-# final report leaves 4.7 ps.
-export HOLD_SLACK_MARGIN      = 20
+# A hold margin of 10 ps left the first layout 8 ps short at FF at sign-off
+# (cong_in_valid into u_link_intake) and the second one 0.1 ps over. A margin
+# of 20 ps left 4.7 ps in the flow's final report of the first layout, and is
+# the next run.
+export HOLD_SLACK_MARGIN      = 10
 
 # The trunk gets a repeater every 100 um or less. The delay cell is a small
 # buffer of about 23 ps at SS and 11 ps at FF.
