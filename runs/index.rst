@@ -89,3 +89,33 @@ is an estimate. Area is cell area without macros.
      -
      -
      - ``solstice_voq_placement.rst``
+   * - first pass, sign-off run 3 (bench with every mutant caught)
+     - voq_port
+     - GDS, whole sign-off, SIGNOFF PASS
+     - +52.5
+     - 0
+     - +8.4
+     - 0
+     - 0
+     - 2,390
+     - ``voq_port_first_pass.rst``
+   * - first pass, hold margin 10 ps
+     - solstice_voq
+     - GDS, whole sign-off
+     - +16.3 (flow)
+     - 0
+     - -8.2 (sign-off, FF)
+     - 8 edges at global route
+     - 0
+     - 5,770
+     - ``solstice_voq_first_pass.rst``
+   * - second pass, reset and sweep fixes
+     - solstice_voq
+     - GDS, whole sign-off
+     - +15.1
+     - 0
+     - +0.1
+     -
+     - 0
+     -
+     - ``solstice_voq_second_pass.rst``

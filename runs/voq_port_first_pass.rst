@@ -231,3 +231,12 @@ Open
   hold them to the layout.
 - Every figure that rests on a macro is an estimate, since the macros have
   typical views only.
+
+Third run
+---------
+
+With the bench catching every drawn mutant (30 of 30, and 20 of 20 in control
+logic), the whole sign-off of the same layout gave ``SIGNOFF PASS voq_port: 28
+passed``. It ran in a copy of the tree that had no lock beside it, so the
+``lock`` comparison was not made in that run. It passes in the project's own
+tree, where the runs of ``lock``, ``design`` and ``bench`` are made.
