@@ -180,3 +180,4 @@ include tools/tools.mk
 -include checks/checks.mk
 include checks/sim_checks.mk
 include flow/solstice_voq/top.mk
+include checks/flat_checks.mk
