@@ -65,6 +65,16 @@ tree on, the port budgets count from the mean clock arrival at the registers.
 The tree has 117 buffers, a latency of 207 to 226 ps at SS and 19 ps of skew.
 Repair added 677 hold buffers after the tree and 64 at global route.
 
+Worst paths
+-----------
+
+The two loops that the design review named stay the worst paths of the
+partition. At placement, with ``scan_en`` low and ideal clocks, the worst path
+was the I2 loop: map bank 1's read data (239.8 ps after the macro derate)
+through path select to ``u_pending.pending[9][3]``, at +48.2 ps. At sign-off the
+worst setup path at SS has +52.5 ps, and the back-to-back read path from the
+banks' read data to the next read address and its clock gates met as well.
+
 Macro clocks
 ------------
 
