@@ -87,3 +87,17 @@ Causes and fixes
 Not run: flat timing across the hierarchy and the IR sum, whose scripts were
 written in this pass. The drop over the bump plan (``power.sources``) is not
 yet configured.
+
+Flat timing
+-----------
+
+Flat timing of the first layout, with all eight copies of the partition linked
+and every loaded net annotated, met setup at SS (+2.5 ps, ``port_valid[0]``
+into ``u_port0/u_intake.space[9]``) and missed hold at FF by 8.7 ps on top
+inputs that go straight into partition flops (``xbar_credit[35]`` into
+``u_port2/u_dequeue.credit_return[3]``, then ``xbar_credit[43]`` and
+``xbar_gnt_queue[16]``). The top's own sign-off reads the partition as its
+timing model and cannot see these paths. The partition's hold margin at those
+inputs must grow, or the top's port budgets must carry the partition's clock
+latency. The same run on the second layout had not finished at the time of
+this record.
