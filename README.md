@@ -35,6 +35,7 @@ is an estimate.
 |---|---|---|---|
 | setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps | met | partition +52.5 ps; top +15.1 ps | sign-off of each level |
 | hold at SS and FF, 8 ps | met | partition +8.4 ps (FF); top +0.1 ps (FF) | sign-off of each level |
+| flat timing across both levels | met | first top layout: setup +2.5 ps, hold -8.7 ps at FF on inputs into partition flops | `make check-flat-timing` |
 | throughput | 1000 descriptors per 1000 cycles per port | 1000 (`FIGURE desc_per_kcycle`) | bench `+test=workload` |
 | SLVT share | at most 35% of cells | partition 10.8% (placed), top about 5% | `make check-slvt-voq_port` |
 | port budgets | north 400, south 500, west 550, AHB 450 ps | constrained and met in both modes | sign-off, sdc and slack |
