@@ -71,9 +71,9 @@ the clock is ideal.
      -
      - 0
    * - sign-off
-     - SIGNOFF_SETUP
+     - not finished
      -
-     - SIGNOFF_HOLD
+     - not finished
      -
      -
      - 0
@@ -226,14 +226,17 @@ Causes and fixes
      - -0.0104 (FF), ``ahb_hwdata[1]``
      - 43
    * - second build, constraints read again (whole run)
-     - SIGNOFF_SETUP
-     - SIGNOFF_HOLD
-     - SIGNOFF_HOLD_ENDS
+     - not finished
+     - not finished
+     -
 
 Sign-off
 --------
 
-SIGNOFF_RESULTS
+The whole run of the first build (hold margin 10 ps) met setup and missed
+hold at FF by 8.2 ps on 24 ends (``cong_in_valid[12]`` first). The whole run
+of the second build was stopped unfinished when the layout with the reset and
+sweep fixes replaced it; its sign-off is in ``solstice_voq_second_pass.rst``.
 
 Power sources
 -------------
@@ -286,4 +289,7 @@ each taken to the nearest strap of its rail, the sources are 48 VDD and
 Open
 ----
 
-OPEN_ITEMS
+- The whole sign-off of the second build did not finish.
+- The bump plan above is not yet given to sign-off as ``power.sources``.
+- Hold at FF on top inputs into partition flops, seen only by flat timing
+  (``solstice_voq_second_pass.rst``).
