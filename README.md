@@ -37,9 +37,9 @@ is an estimate.
 | hold at SS and FF, 8 ps | met | partition +8.4 ps (FF); top +0.1 ps (FF) | sign-off of each level |
 | flat timing across both levels | met | first top layout: setup +2.5 ps, hold -8.7 ps at FF on inputs into partition flops | `make check-flat-timing` |
 | throughput | 1000 descriptors per 1000 cycles per port | 1000 (`FIGURE desc_per_kcycle`) | bench `+test=workload` |
-| SLVT share | at most 35% of cells | partition 10.8% (placed), top about 5% | `make check-slvt-voq_port` |
+| SLVT share | at most 35% of cells | partition 10.8% (placed), top 17% (routed, first pass) | `make check-slvt-voq_port` |
 | port budgets | north 400, south 500, west 550, AHB 450 ps | constrained and met in both modes | sign-off, sdc and slack |
-| utilization at the floorplan | 52% | partition 52.0%; top regions W 45%, C 49% | floorplans |
+| utilization at the floorplan | 52% | partition 52.0%; top regions sized at 52% (W 45%, C 49% after placement) | floorplans |
 | plain channels | at most 12 um | spine 11.88 um, gaps 2.16 um | top floorplan |
 | routing layers | partition M1 to M6, top M1 to M7, supply M8 and M9 | as specified | sign-off, routing |
 | static IR drop | partition 1.0%, top 2.0%, 3% in sum | partition 0.84%; top 1.37% over its M9 pins, not yet over the bump plan | sign-off, ir |
