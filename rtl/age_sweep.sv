@@ -7,6 +7,7 @@ module age_sweep (
   input  logic        msg_valid,
   input  logic        msg_bank,
   output logic        stall,
+  output logic [1:0]  deadline,   // registered, so that the link intake can form its own stall
 
   // map writes presented this cycle
   input  logic        map_wr_valid,
@@ -89,7 +90,6 @@ module age_sweep (
 
   // SWEEP POINTERS
   logic [6:0]  pointer [2];       // bit 6 set when the bank is done for the epoch
-  logic [1:0]  deadline;
   logic [1:0]  work;
   logic [1:0]  message_bank;
   logic [1:0]  grant;

@@ -13,9 +13,9 @@ module link_intake (
   output logic [127:0] head_group,
   input  logic [15:0]  candidate,
 
-  // egress levels and sweep stall
+  // egress levels and the sweep's bank deadlines
   input  logic [31:0]  bl_level,
-  input  logic         stall,
+  input  logic [1:0]   sweep_deadline,
 
   // message register
   output logic         msg_valid,
@@ -129,11 +129,13 @@ module link_intake (
   logic [NUM_LINKS-1:0] masked;
   logic [NUM_LINKS-1:0] candidates;
   logic [NUM_LINKS-1:0] grant;
+  logic                 stall;
   logic                 load;
 
   assign masked     = request & priority_mask;
   assign candidates = (masked != '0) ? masked : request;
   assign grant      = candidates & (~candidates + 1'b1);
+  assign stall      = msg_valid & sweep_deadline[msg_group[7]];
   assign load       = ~msg_valid | ~stall;
   assign pop        = load ? grant : '0;
 

@@ -142,6 +142,7 @@ module solstice_voq
   logic         msg_candidate;
   logic         msg_take;
   logic         stall;
+  logic [1:0]   sweep_deadline;
   logic [127:0] head_group;
   logic [15:0]  candidate;
   logic         route_write;
@@ -158,7 +159,7 @@ module solstice_voq
     .head_group    (head_group),
     .candidate     (candidate),
     .bl_level      (bl_level),
-    .stall         (stall),
+    .sweep_deadline (sweep_deadline),
     .msg_valid     (msg_valid),
     .msg_group     (msg_group),
     .msg_level     (msg_level),
@@ -251,6 +252,7 @@ module solstice_voq
     .msg_valid      (msg_valid),
     .msg_bank       (msg_group[7]),
     .stall          (stall),
+    .deadline       (sweep_deadline),
     .map_wr_valid   (map_wr_valid),
     .map_wr_word    (map_wr_word),
     .map_wr_mask    (map_wr_mask),
