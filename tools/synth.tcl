@@ -40,8 +40,11 @@ read_rtl {*}$read_options {*}$::env(SYNTH_RTL)
 
 # The top's cells keep the path of their module, which the floorplan fences
 # by. Logic is still optimised across the module borders.
+# The link intake keeps its border, so that it forms its own sweep stall from
+# the banks' deadlines. Optimised across, its stall and the sweep's became one
+# gate in the centre, on a path from the west end to the centre and back.
 if {$top eq "solstice_voq"} {
-    set_keep_hierarchy -all -across
+    set_keep_hierarchy -all -across link_intake
 }
 
 # CONSTRAINTS
