@@ -4,7 +4,9 @@ SHELL := /bin/bash
 .SUFFIXES:
 
 BUILD     := build
-NUM_CORES ?= 6
+# Synthesis and placement results depend on the thread count, so it is fixed
+# and every run repeats exactly.
+override NUM_CORES := 8
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
