@@ -211,8 +211,9 @@ faults were shown, none of high severity.
      - Software writes ``LINK_PATH`` and every route-table entry again after
        each reset, before ``CTRL.enable`` (specification, Reset; integration
        notes).
-     - no test yet; the reset run rewrites only the entries it uses
-     - open
+     - ``+test=cases`` (case ``reset``, the reset after a change of
+       ``LINK_PATH``)
+     - fixed
    * - Back-to-back grants to one queue take a bank's read-clock enable from
        the macro's read data in the same cycle, a path shorter than the one
        the plan named.

@@ -1063,8 +1063,9 @@ class Block:
             if len(paths) != 1:
                 raise CaseError("LINK_PATH changes while a message of link %d is combined" % link)
             path = paths.pop()
-            candidate = self.candidates[group].at(k)[path]
-            if candidate == link:
+            # The entry of the link's path is written whenever the link is a
+            # valid candidate of the group, at whatever position.
+            if link in self.candidates[group].at(k):
                 self.map_writes[(group, path)].append((k + 1, combined, k + 1))
                 bank = group >> 7
                 self.map_bank_load[(bank, k // 1024)] += 1
