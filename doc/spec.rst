@@ -667,8 +667,11 @@ logic is reset.
 Queued descriptors, credits, counts, ``LINK_PATH`` and the candidate copy are
 lost. The route table keeps its contents and the map is rewritten by the
 initialisation. After every reset software writes ``LINK_PATH`` and every
-route-table entry again before it sets ``CTRL.enable``, because messages are
-ignored for a group until its entry has been written since the reset. Grants
+route-table entry again before it sets ``CTRL.enable``. Until a group's entry
+has been written since the reset, the candidate copy holds no valid candidate
+for it, so its messages leave the map alone and are counted in
+``MSG_IGNORED``. A route-table write is checked against the plane rule under
+the ``LINK_PATH`` of that moment, so ``LINK_PATH`` is written first. Grants
 that arrive during reset are dropped, and grants after it against the emptied
 queues are void and counted. A grant to a queue number of ``NUM_QUEUES`` or
 more is void as well.
