@@ -739,7 +739,7 @@ between them.
 Floorplan
 ---------
 
-The block is a strip of 784.3 x 127.4 um, a little over 6:1, with the port
+The block is a strip of 784.3 x 129.1 um, a little over 6:1, with the port
 parsers along its north edge and the crossbar along its south edge. The eight
 partitions stand in one row along the south edge, all in R0, with ``u_port0``
 at the west end. The top's own logic is placed in three fenced regions:
@@ -767,7 +767,9 @@ most 12 um wide.
    |   +-----+-+-----+-+-----+-+-----+-----+-----+-+-----+-+-----+-+-----+   |
    | W |  p0 |c|  p1 |c|  p2 |c|  p3 |  C  |  p4 |c|  p5 |c|  p6 |c|  p7 | E |
    |   |     | |     | |     | |     |     |     | |     | |     | |     |   |
-   +---+-----+-+-----+-+-----+-+-----+-----+-----+-+-----+-+-----+-+-----+---+
+   |   +-----+-+-----+-+-----+-+-----+     +-----+-+-----+-+-----+-+-----+   |
+   |   |          south band         |     |          south band         |   |
+   +---+-----------------------------------------------------------------+---+
 
    p0 to p7: u_port0 to u_port7      c: plain channel
 
@@ -847,7 +849,13 @@ Die size
 ~~~~~~~~
 
 From north to south the die is the 11.88 um spine (40 rows and a 1.08 um
-margin), the 114.48 um partitions and a 1.08 um margin, so 127.44 um tall. Its
+margin), the 114.48 um partitions, a south band of 1.62 um and a 1.08 um
+margin, so 129.06 um tall. Every port switches and needs a buffer at its pin.
+The band holds four rows under the partitions (the rest is the partitions'
+0.54 um halo), where the buffers of the 168 crossbar ports of each partition
+stand under their pins. Those buffers take about 54 um of a partition's
+342 um of band rows, which leaves room for hold buffers on the same inputs.
+The buffers of the port parser pins stand in the spine. Its
 width is the eight partitions, the three top regions, six channels and four
 halos beside C and the end regions, with a 1.08 um margin at each end:
 
@@ -873,7 +881,7 @@ halos beside C and the end regions, with a 1.08 um margin at each end:
 
 Each top region is sized at 52% from the synthesized top (23,358 cells, with
 every register counted at its scan flop's area): W holds 2,288 um² of cells
-over 125.28 um of height, and C 1,851 um² over 114.48 um. E needs only about
+over 126.9 um of height, and C 1,851 um² over 116.10 um. E needs only about
 180 um², but rows shorter than 14 um beside a partition get no taps, so it is
 14.04 um wide. The channels between partitions hold no rows, so only the spine
 takes repeaters. The partitions are placed on a 0.432 um grid, which puts every

@@ -2,8 +2,8 @@ source [file join [file dirname [info script]] clock_balance.tcl]
 source [file join [file dirname [info script]] .. voq_port timing_summary.tcl]
 
 # BRANCH DELAYS
-# Each register branch is delayed, by buffers behind its first cell, until
-# its registers' mean arrival at SS meets that of the partitions' registers.
+# Each register branch is delayed, by buffers in front of its first cell,
+# until its registers' mean arrival meets that of the partitions' registers.
 # A branch that is later than the partitions on its own delays the trunk
 # instead, ahead of its split.
 set_propagated_clock [all_clocks]
@@ -31,22 +31,6 @@ source [file join [file dirname [info script]] scan_enable.tcl]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 write_timing_summary $report "BEFORE REPAIR"
-
-# NORTH PORT WIRES
-# The plain wires from the north pins down to the partitions' port pins cross
-# the spine, where a hold buffer stands on the way, so they are opened to
-# the repair. Their hold misses at FF (up to 26 ps) come from the trunk's
-# on-chip variation, which the partition's input budget leaves out. The
-# south wires stay untouchable, because no row lies between a partition and
-# the die's south edge.
-set block [ord::get_db_block]
-set die_top [[$block getDieArea] yMax]
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {[$net isDoNotTouch] && [[$bterm getBBox] yMax] >= $die_top} {
-    $net setDoNotTouch 0
-  }
-}
 
 # REPAIR
 repair_timing_helper

@@ -30,11 +30,11 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TOP_VIEWS)/voq_port_fast.lib
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFL* SDFL*
 
 # FLOORPLAN
-# A strip of eight partitions standing on the south core edge under a spine
-# of 11.88 um. The widths are derived in the specification's floorplan
+# A strip of eight partitions over a south band of four rows and under a
+# spine of 11.88 um. The widths are derived in the specification's floorplan
 # section, and floorplan.tcl stops if they no longer add up to the die.
-export DIE_AREA  = 0 0 784.296 127.440
-export CORE_AREA = 1.080 1.080 783.216 126.360
+export DIE_AREA  = 0 0 784.296 129.060
+export CORE_AREA = 1.080 1.080 783.216 127.980
 
 export TOP_PARTITION_CELL = voq_port
 export TOP_WEST_WIDTH     = 35.154
@@ -42,6 +42,7 @@ export TOP_CENTRE_WIDTH   = 31.104
 export TOP_EAST_WIDTH     = 14.040
 export TOP_CHANNEL_WIDTH  = 2.160
 export TOP_HALO           = 1.080
+export TOP_SOUTH_BAND     = 1.620
 export TOP_UTILIZATION    = 0.52
 
 # Rows are cut one halo around each partition, which leaves the channels
@@ -59,9 +60,9 @@ export MAX_ROUTING_LAYER     = M7
 export MIN_CLK_ROUTING_LAYER = M4
 
 # PLACEMENT
-# Ports that go straight to a partition pin are plain wires of about 12 um.
+# Every port gets a buffer. Those of the crossbar ports stand in the south
+# band, those of the port parsers in the spine, each under or over its pin.
 export PLACE_DENSITY         = 0.60
-export DONT_BUFFER_PORTS     = 1
 export PRE_GLOBAL_PLACE_TCL  = $(TOP_FLOW)/scan_enable.tcl
 export POST_RESIZE_TCL       = $(TOP_FLOW)/long_wires.tcl
 # A BUFx6f at SS on the kit's signal wire (32 ohm and 0.17 fF per um) gives

@@ -54,7 +54,8 @@ if {[llength $partition_names] != 8} {
 set partition_master [[$block findInst [lindex $partition_names 0]] getMaster]
 set partition_width [$partition_master getWidth]
 set partition_height [$partition_master getHeight]
-set partition_top [expr {$core_y0 + $partition_height}]
+set partition_y [expr {$core_y0 + [dbu $::env(TOP_SOUTH_BAND)]}]
+set partition_top [expr {$partition_y + $partition_height}]
 
 set west_x1 [expr {$core_x0 + $west_width}]
 set x [expr {$west_x1 + $halo}]
@@ -68,9 +69,9 @@ foreach name $partition_names {
   lappend partition_x $x
   set inst [$block findInst $name]
   $inst setOrient R0
-  $inst setOrigin $x $core_y0
+  $inst setOrigin $x $partition_y
   $inst setPlacementStatus FIRM
-  puts "Partition $name at ([um $x], [um $core_y0])"
+  puts "Partition $name at ([um $x], [um $partition_y])"
   set x [expr {$x + $partition_width + $channel_width}]
 }
 set east_x0 [expr {$x - $channel_width + $halo}]
@@ -142,6 +143,23 @@ foreach inst [$block getInsts] {
   }
 }
 set named [dict size $region_of]
+
+# The reset registers of W and E (RESET_WEST and RESET_EAST of the RTL, bits
+# 8 and 10) stand in their regions, because the ready outputs that they gate
+# (cong_in_ready, ahb_hreadyout) must leave within the port budgets. From C,
+# cong_in_ready missed its 550 ps budget by 27 ps after placement.
+foreach {bit region_name} {8 west 10 east} {
+  set found 0
+  foreach inst $cells {
+    if {[string first "u_reset_distribution.rst_out_n\[$bit\]" [string map {\\ ""} [$inst getName]]] == 0} {
+      dict set region_of $inst $region_name
+      incr found
+    }
+  }
+  if {$found != 1} {
+    error "found $found reset registers for bit $bit of u_reset_distribution, not 1"
+  }
+}
 
 # Synthesis names each cell after its module. What is left of the top module
 # itself is mostly the inverters that turn a register's QN into the Q that

@@ -65,7 +65,6 @@ puts "Placed [llength $west_ports] pins on the west edge and [llength $east_port
 # Every other port is wired to the pin of one partition and gets a pin
 # straight above or below it, on the same layer, so that no north or south
 # bus runs along the strip.
-set untouched 0
 foreach name $free_ports {
   set partition_pins {}
   foreach iterm [[[$block findBTerm $name] getNet] getITerms] {
@@ -111,13 +110,5 @@ foreach name $free_ports {
   set mpin [lindex [[$partition_pin getMTerm] getMPins] 0]
   set layer [[[lindex [$mpin getGeometry] 0] getTechLayer] getName]
   place_pin -pin_name $name -layer $layer -location [list [um $x] [um $y]] -force_to_die_boundary
-
-  # A repeater on these short wires can only stand in the spine or a region,
-  # so the repairs would lead the wire round the partition to reach it.
-  set net [[$block findBTerm $name] getNet]
-  if {[llength [$net getITerms]] == 1} {
-    $net setDoNotTouch 1
-    incr untouched
-  }
 }
-puts "Placed [llength $free_ports] pins facing partition pins, $untouched of them wired without repeaters"
+puts "Placed [llength $free_ports] pins facing partition pins"
