@@ -1,7 +1,3 @@
-# Clock arrivals of the top's registers against those of the partitions'
-# registers, and the delays that bring the branches of the trunk together.
-# Arrivals are midway between early and late, in ps.
-
 # PARTITION INSERTION DELAY
 # The partition's model gives the fastest and slowest register behind its
 # clock pin as min_clock_tree_path and max_clock_tree_path, over the slew at
@@ -44,6 +40,7 @@ proc partition_insertion {corner slew} {
 }
 
 # ARRIVALS
+# Midway between early and late, in ps.
 proc clock_arrival {pin corner} {
   with_output_to_variable text {report_arrival -scene $corner $pin}
   if {[regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {

@@ -71,12 +71,25 @@ proc clock_buffer {name master x y input_net} {
 }
 
 # A wire longer than the repeater spacing gets evenly spaced repeaters, so
-# that every branch of a level has the same count and length.
-proc repeated_wire {name master from_x to_x y input_net spacing} {
-  set count [expr {int(ceil(abs($to_x - $from_x) / double($spacing))) - 1}]
+# that every branch of a level has the same count and length. The wire runs
+# through the x positions given, in turn.
+proc repeated_wire {name master xs y input_net spacing} {
+  set length 0
+  foreach from [lrange $xs 0 end-1] to [lrange $xs 1 end] {
+    set length [expr {$length + abs($to - $from)}]
+  }
+  set count [expr {int(ceil($length / double($spacing))) - 1}]
   set net $input_net
   for {set index 1} {$index <= $count} {incr index} {
-    set x [expr {$from_x + ($to_x - $from_x) * $index / ($count + 1)}]
+    set along [expr {$length * $index / ($count + 1)}]
+    foreach from [lrange $xs 0 end-1] to [lrange $xs 1 end] {
+      set leg [expr {abs($to - $from)}]
+      if {$along <= $leg} {
+        set x [expr {$from + ($to > $from ? $along : -$along)}]
+        break
+      }
+      set along [expr {$along - $leg}]
+    }
     set net [clock_buffer ${name}_repeater$index $master $x $y $net]
   }
   return $net
@@ -93,7 +106,7 @@ set root_net [clock_buffer clk_root $node_master $root_x $trunk_y $clock_net]
 proc trunk_branch {name pins from_x input_net masters y spacing} {
   lassign $masters master node_master
   set node_x [expr {([lindex $pins 0 0] + [lindex $pins end 0]) / 2}]
-  set net [repeated_wire $name $master $from_x $node_x $y $input_net $spacing]
+  set net [repeated_wire $name $master [list $from_x $node_x] $y $input_net $spacing]
   if {[llength $pins] == 2} {
     set net [clock_buffer $name $node_master $node_x $y $net]
     foreach pin $pins {
@@ -118,14 +131,31 @@ foreach {name first last} {clk_trunk0 0 3 clk_trunk1 4 7} {
 # LOCKUP LATCHES
 # Each closes on the rising edge at its partition pair's pin arrival, well
 # before the partition registers that launch into it, so it hangs on the
-# node of that pair.
+# node of that pair. The latches of a pair get a buffer of their own beside
+# them: hung on the node's net with the partition pins, their clock edges
+# were 63 ps at TT, over the limit of 60.
+set pair_latches {}
 foreach iterm $latch_pins {
   lassign [[$iterm getInst] getLocation] x y
   set nearest [lindex [lsort -integer -index 0 [lmap node $pair_nodes {
-    list [expr {abs($x - [lindex $node 0])}] [lindex $node 1]
+    list [expr {abs($x - [lindex $node 0])}] $node
   }]] 0 1]
-  $iterm disconnect
-  $iterm connect $nearest
+  dict lappend pair_latches $nearest $iterm
+}
+set latch_master [$db findMaster BUFx4f_ASAP7_75t_R]
+set pair_index 0
+dict for {node iterms} $pair_latches {
+  lassign $node node_x node_net
+  set xs [lmap iterm $iterms {lindex [[$iterm getInst] getLocation] 0}]
+  set ys [lmap iterm $iterms {lindex [[$iterm getInst] getLocation] 1}]
+  set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+  set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  set latch_net [clock_buffer clk_lockup$pair_index $latch_master $x $y $node_net]
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $latch_net
+  }
+  incr pair_index
 }
 
 # REGISTER BRANCHES
@@ -133,6 +163,11 @@ foreach iterm $latch_pins {
 # another, each fed from the root by a repeated wire in the spine. The tree
 # builder grows a tree below each, and the clock repair step delays each
 # branch so that its registers see the partitions' own register arrival.
+#
+# Every branch wire is as long as the one to the farthest region. C lies
+# under the root, and its branch runs east and back. Built of delay cells
+# alone, C came out 28 ps late at SS and 12 ps early at FF against the
+# partitions, because cells slow down more from FF to SS than wire does.
 proc region_of {inst branch_x} {
   set group [$inst getGroup]
   if {$group ne "NULL"} {
@@ -147,9 +182,12 @@ proc region_of {inst branch_x} {
 }
 
 set branch_x {}
+set branch_length 0
 foreach region [$block getRegions] {
   set box [lindex [$region getBoundaries] 0]
-  dict set branch_x [$region getName] [expr {([$box xMin] + [$box xMax]) / 2}]
+  set region_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  dict set branch_x [$region getName] $region_x
+  set branch_length [expr {max($branch_length, abs($region_x - $root_x))}]
 }
 
 set branch_nets {}
@@ -165,7 +203,9 @@ foreach iterm $register_pins {
   }
   if {![dict exists $branch_nets $branch]} {
     set region_x [dict get $branch_x $region_name]
-    set net [repeated_wire $branch $trunk_master $root_x $region_x $trunk_y $root_net $repeater_spacing]
+    set turn_x [expr {$region_x + ($branch_length - abs($region_x - $root_x)) / 2}]
+    set net [repeated_wire $branch $trunk_master [list $root_x $turn_x $region_x] $trunk_y $root_net \
+      $repeater_spacing]
     dict set branch_nets $branch [clock_buffer $branch $trunk_master $region_x $trunk_y $net]
   }
   $iterm disconnect

@@ -7,6 +7,12 @@ foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
 }
 
+# The port budgets count from the mean clock arrival on the routed tree, as
+# at sign-off.
+set ::clock_tree_built 1
+read_sdc $::env(PORT_CONSTRAINTS)
+set_propagated_clock [all_clocks]
+
 set report $::env(REPORTS_DIR)/6_final_timing.rpt
 file delete $report
 write_timing_summary $report "FINAL, EXTRACTED"
