@@ -46,6 +46,18 @@ check-channels:
 	checks/own_check.sh channel_widths -- $(CHECK_PYTHON) checks/channel_widths.py --def $(TOP_FLOORPLAN_DEF) \
 		--config flow/solstice_voq/config.mk --lef $(PARTITION_LEF)
 
+# The bump plan in the top's sign-off configuration must be the one that the
+# floorplan's straps give.
+BUMP_OFFSETS := --offset VDD=25 --offset VSS=50
+
+.PHONY: bump-sources check-bump-sources
+bump-sources: $(TOP_FLOORPLAN_DEF)
+	@$(CHECK_PYTHON) flow/solstice_voq/bump_sources.py $< $(BUMP_OFFSETS)
+
+check-bump-sources:
+	checks/own_check.sh bump_sources -- $(CHECK_PYTHON) flow/solstice_voq/bump_sources.py $(TOP_FLOORPLAN_DEF) \
+		$(BUMP_OFFSETS) --check signoff/solstice_voq.toml
+
 # BAD INPUTS
 # Each check must fail on its bad input in tests/cases and on a missing input.
 BAD_CASES  := tests/cases
@@ -75,6 +87,12 @@ check-bad-inputs:
 		$(CHECK_PYTHON) checks/channel_widths.py $(CHANNEL_CASE) --def $(BAD_CASES)/checks_channel_widths/floorplan.def
 	checks/expect_failure.sh "cannot read" -- \
 		$(CHECK_PYTHON) checks/channel_widths.py $(CHANNEL_CASE) --def $(BAD_CASES)/checks_missing/floorplan.def
+	checks/expect_failure.sh "does not hold the bump plan" -- \
+		$(CHECK_PYTHON) flow/solstice_voq/bump_sources.py $(BAD_CASES)/checks_bump_sources/floorplan.def \
+		--rows 1 $(BUMP_OFFSETS) --check $(BAD_CASES)/checks_bump_sources/stale.toml
+	checks/expect_failure.sh "No such file" -- \
+		$(CHECK_PYTHON) flow/solstice_voq/bump_sources.py $(BAD_CASES)/checks_missing/floorplan.def \
+		$(BUMP_OFFSETS) --check signoff/solstice_voq.toml
 
 # CI
 # The partition is built through placement and proved equal to its RTL. The
@@ -92,7 +110,7 @@ ci:
 # Both levels from a clean checkout to GDS, the sign-off command on each, then
 # the project's own checks on what they built.
 SIGNOFF_STEPS := signoff-voq_port signoff-solstice_voq \
-                 check-withdrawn check-slvt-voq_port check-placed-voq_port check-channels \
+                 check-withdrawn check-slvt-voq_port check-placed-voq_port check-channels check-bump-sources \
                  check-scan-shift-voq_port check-scan-shift-solstice_voq \
                  check-reset-xstate-voq_port check-reset-xstate-solstice_voq check-reset-xstate-voq_port-netlist \
                  check-flat-timing check-ir-sum

@@ -73,6 +73,522 @@ modes = ["shift"]
 input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
 
+# BUMP PLAN
+# VDD bumps start at x = 25 um and VSS bumps at 50 um, in three rows about
+# the die's middle. make bump-sources prints this block again.
+[power]
+# Written by flow/solstice_voq/bump_sources.py from the floorplan: bumps on a 50 um grid per rail, each a 20 um pad over the M9 straps below it
+# VDD: 45 bumps, 261 points
+sources.VDD = [
+  ["M9", 29.280, 6.530],
+  ["M9", 29.280, 14.530],
+  ["M9", 29.280, 22.530],
+  ["M9", 18.480, 6.530],
+  ["M9", 18.480, 14.530],
+  ["M9", 18.480, 22.530],
+  ["M9", 29.280, 56.530],
+  ["M9", 29.280, 64.530],
+  ["M9", 29.280, 72.530],
+  ["M9", 18.480, 56.530],
+  ["M9", 18.480, 64.530],
+  ["M9", 18.480, 72.530],
+  ["M9", 29.280, 106.530],
+  ["M9", 29.280, 114.530],
+  ["M9", 29.280, 122.530],
+  ["M9", 18.480, 106.530],
+  ["M9", 18.480, 114.530],
+  ["M9", 18.480, 122.530],
+  ["M9", 83.280, 6.530],
+  ["M9", 83.280, 14.530],
+  ["M9", 83.280, 22.530],
+  ["M9", 72.480, 6.530],
+  ["M9", 72.480, 14.530],
+  ["M9", 72.480, 22.530],
+  ["M9", 83.280, 56.530],
+  ["M9", 83.280, 64.530],
+  ["M9", 83.280, 72.530],
+  ["M9", 72.480, 56.530],
+  ["M9", 72.480, 64.530],
+  ["M9", 72.480, 72.530],
+  ["M9", 83.280, 106.530],
+  ["M9", 83.280, 114.530],
+  ["M9", 83.280, 122.530],
+  ["M9", 72.480, 106.530],
+  ["M9", 72.480, 114.530],
+  ["M9", 72.480, 122.530],
+  ["M9", 126.480, 6.530],
+  ["M9", 126.480, 14.530],
+  ["M9", 126.480, 22.530],
+  ["M9", 115.680, 6.530],
+  ["M9", 115.680, 14.530],
+  ["M9", 115.680, 22.530],
+  ["M9", 126.480, 56.530],
+  ["M9", 126.480, 64.530],
+  ["M9", 126.480, 72.530],
+  ["M9", 115.680, 56.530],
+  ["M9", 115.680, 64.530],
+  ["M9", 115.680, 72.530],
+  ["M9", 126.480, 106.530],
+  ["M9", 126.480, 114.530],
+  ["M9", 126.480, 122.530],
+  ["M9", 115.680, 106.530],
+  ["M9", 115.680, 114.530],
+  ["M9", 115.680, 122.530],
+  ["M9", 180.480, 6.530],
+  ["M9", 180.480, 14.530],
+  ["M9", 180.480, 22.530],
+  ["M9", 169.680, 6.530],
+  ["M9", 169.680, 14.530],
+  ["M9", 169.680, 22.530],
+  ["M9", 180.480, 56.530],
+  ["M9", 180.480, 64.530],
+  ["M9", 180.480, 72.530],
+  ["M9", 169.680, 56.530],
+  ["M9", 169.680, 64.530],
+  ["M9", 169.680, 72.530],
+  ["M9", 180.480, 106.530],
+  ["M9", 180.480, 114.530],
+  ["M9", 180.480, 122.530],
+  ["M9", 169.680, 106.530],
+  ["M9", 169.680, 114.530],
+  ["M9", 169.680, 122.530],
+  ["M9", 234.480, 6.530],
+  ["M9", 234.480, 14.530],
+  ["M9", 234.480, 22.530],
+  ["M9", 223.680, 6.530],
+  ["M9", 223.680, 14.530],
+  ["M9", 223.680, 22.530],
+  ["M9", 234.480, 56.530],
+  ["M9", 234.480, 64.530],
+  ["M9", 234.480, 72.530],
+  ["M9", 223.680, 56.530],
+  ["M9", 223.680, 64.530],
+  ["M9", 223.680, 72.530],
+  ["M9", 234.480, 106.530],
+  ["M9", 234.480, 114.530],
+  ["M9", 234.480, 122.530],
+  ["M9", 223.680, 106.530],
+  ["M9", 223.680, 114.530],
+  ["M9", 223.680, 122.530],
+  ["M9", 277.680, 6.530],
+  ["M9", 277.680, 14.530],
+  ["M9", 277.680, 22.530],
+  ["M9", 266.880, 6.530],
+  ["M9", 266.880, 14.530],
+  ["M9", 266.880, 22.530],
+  ["M9", 277.680, 56.530],
+  ["M9", 277.680, 64.530],
+  ["M9", 277.680, 72.530],
+  ["M9", 266.880, 56.530],
+  ["M9", 266.880, 64.530],
+  ["M9", 266.880, 72.530],
+  ["M9", 277.680, 106.530],
+  ["M9", 277.680, 114.530],
+  ["M9", 277.680, 122.530],
+  ["M9", 266.880, 106.530],
+  ["M9", 266.880, 114.530],
+  ["M9", 266.880, 122.530],
+  ["M9", 331.680, 6.530],
+  ["M9", 331.680, 14.530],
+  ["M9", 331.680, 22.530],
+  ["M9", 320.880, 6.530],
+  ["M9", 320.880, 14.530],
+  ["M9", 320.880, 22.530],
+  ["M9", 331.680, 56.530],
+  ["M9", 331.680, 64.530],
+  ["M9", 331.680, 72.530],
+  ["M9", 320.880, 56.530],
+  ["M9", 320.880, 64.530],
+  ["M9", 320.880, 72.530],
+  ["M9", 331.680, 106.530],
+  ["M9", 331.680, 114.530],
+  ["M9", 331.680, 122.530],
+  ["M9", 320.880, 106.530],
+  ["M9", 320.880, 114.530],
+  ["M9", 320.880, 122.530],
+  ["M9", 374.880, 6.530],
+  ["M9", 374.880, 14.530],
+  ["M9", 374.880, 22.530],
+  ["M9", 374.880, 56.530],
+  ["M9", 374.880, 64.530],
+  ["M9", 374.880, 72.530],
+  ["M9", 374.880, 106.530],
+  ["M9", 374.880, 114.530],
+  ["M9", 374.880, 122.530],
+  ["M9", 428.880, 6.530],
+  ["M9", 428.880, 14.530],
+  ["M9", 428.880, 22.530],
+  ["M9", 418.080, 6.530],
+  ["M9", 418.080, 14.530],
+  ["M9", 418.080, 22.530],
+  ["M9", 428.880, 56.530],
+  ["M9", 428.880, 64.530],
+  ["M9", 428.880, 72.530],
+  ["M9", 418.080, 56.530],
+  ["M9", 418.080, 64.530],
+  ["M9", 418.080, 72.530],
+  ["M9", 428.880, 106.530],
+  ["M9", 428.880, 114.530],
+  ["M9", 428.880, 122.530],
+  ["M9", 418.080, 106.530],
+  ["M9", 418.080, 114.530],
+  ["M9", 418.080, 122.530],
+  ["M9", 482.880, 6.530],
+  ["M9", 482.880, 14.530],
+  ["M9", 482.880, 22.530],
+  ["M9", 472.080, 6.530],
+  ["M9", 472.080, 14.530],
+  ["M9", 472.080, 22.530],
+  ["M9", 482.880, 56.530],
+  ["M9", 482.880, 64.530],
+  ["M9", 482.880, 72.530],
+  ["M9", 472.080, 56.530],
+  ["M9", 472.080, 64.530],
+  ["M9", 472.080, 72.530],
+  ["M9", 482.880, 106.530],
+  ["M9", 482.880, 114.530],
+  ["M9", 482.880, 122.530],
+  ["M9", 472.080, 106.530],
+  ["M9", 472.080, 114.530],
+  ["M9", 472.080, 122.530],
+  ["M9", 526.080, 6.530],
+  ["M9", 526.080, 14.530],
+  ["M9", 526.080, 22.530],
+  ["M9", 515.280, 6.530],
+  ["M9", 515.280, 14.530],
+  ["M9", 515.280, 22.530],
+  ["M9", 526.080, 56.530],
+  ["M9", 526.080, 64.530],
+  ["M9", 526.080, 72.530],
+  ["M9", 515.280, 56.530],
+  ["M9", 515.280, 64.530],
+  ["M9", 515.280, 72.530],
+  ["M9", 526.080, 106.530],
+  ["M9", 526.080, 114.530],
+  ["M9", 526.080, 122.530],
+  ["M9", 515.280, 106.530],
+  ["M9", 515.280, 114.530],
+  ["M9", 515.280, 122.530],
+  ["M9", 580.080, 6.530],
+  ["M9", 580.080, 14.530],
+  ["M9", 580.080, 22.530],
+  ["M9", 569.280, 6.530],
+  ["M9", 569.280, 14.530],
+  ["M9", 569.280, 22.530],
+  ["M9", 580.080, 56.530],
+  ["M9", 580.080, 64.530],
+  ["M9", 580.080, 72.530],
+  ["M9", 569.280, 56.530],
+  ["M9", 569.280, 64.530],
+  ["M9", 569.280, 72.530],
+  ["M9", 580.080, 106.530],
+  ["M9", 580.080, 114.530],
+  ["M9", 580.080, 122.530],
+  ["M9", 569.280, 106.530],
+  ["M9", 569.280, 114.530],
+  ["M9", 569.280, 122.530],
+  ["M9", 634.080, 6.530],
+  ["M9", 634.080, 14.530],
+  ["M9", 634.080, 22.530],
+  ["M9", 623.280, 6.530],
+  ["M9", 623.280, 14.530],
+  ["M9", 623.280, 22.530],
+  ["M9", 634.080, 56.530],
+  ["M9", 634.080, 64.530],
+  ["M9", 634.080, 72.530],
+  ["M9", 623.280, 56.530],
+  ["M9", 623.280, 64.530],
+  ["M9", 623.280, 72.530],
+  ["M9", 634.080, 106.530],
+  ["M9", 634.080, 114.530],
+  ["M9", 634.080, 122.530],
+  ["M9", 623.280, 106.530],
+  ["M9", 623.280, 114.530],
+  ["M9", 623.280, 122.530],
+  ["M9", 677.280, 6.530],
+  ["M9", 677.280, 14.530],
+  ["M9", 677.280, 22.530],
+  ["M9", 666.480, 6.530],
+  ["M9", 666.480, 14.530],
+  ["M9", 666.480, 22.530],
+  ["M9", 677.280, 56.530],
+  ["M9", 677.280, 64.530],
+  ["M9", 677.280, 72.530],
+  ["M9", 666.480, 56.530],
+  ["M9", 666.480, 64.530],
+  ["M9", 666.480, 72.530],
+  ["M9", 677.280, 106.530],
+  ["M9", 677.280, 114.530],
+  ["M9", 677.280, 122.530],
+  ["M9", 666.480, 106.530],
+  ["M9", 666.480, 114.530],
+  ["M9", 666.480, 122.530],
+  ["M9", 731.280, 6.530],
+  ["M9", 731.280, 14.530],
+  ["M9", 731.280, 22.530],
+  ["M9", 720.480, 6.530],
+  ["M9", 720.480, 14.530],
+  ["M9", 720.480, 22.530],
+  ["M9", 731.280, 56.530],
+  ["M9", 731.280, 64.530],
+  ["M9", 731.280, 72.530],
+  ["M9", 720.480, 56.530],
+  ["M9", 720.480, 64.530],
+  ["M9", 720.480, 72.530],
+  ["M9", 731.280, 106.530],
+  ["M9", 731.280, 114.530],
+  ["M9", 731.280, 122.530],
+  ["M9", 720.480, 106.530],
+  ["M9", 720.480, 114.530],
+  ["M9", 720.480, 122.530],
+]
+# VSS: 45 bumps, 243 points
+sources.VSS = [
+  ["M9", 59.080, 6.530],
+  ["M9", 59.080, 14.530],
+  ["M9", 59.080, 22.530],
+  ["M9", 48.280, 6.530],
+  ["M9", 48.280, 14.530],
+  ["M9", 48.280, 22.530],
+  ["M9", 59.080, 56.530],
+  ["M9", 59.080, 64.530],
+  ["M9", 59.080, 72.530],
+  ["M9", 48.280, 56.530],
+  ["M9", 48.280, 64.530],
+  ["M9", 48.280, 72.530],
+  ["M9", 59.080, 106.530],
+  ["M9", 59.080, 114.530],
+  ["M9", 59.080, 122.530],
+  ["M9", 48.280, 106.530],
+  ["M9", 48.280, 114.530],
+  ["M9", 48.280, 122.530],
+  ["M9", 102.280, 6.530],
+  ["M9", 102.280, 14.530],
+  ["M9", 102.280, 22.530],
+  ["M9", 91.480, 6.530],
+  ["M9", 91.480, 14.530],
+  ["M9", 91.480, 22.530],
+  ["M9", 102.280, 56.530],
+  ["M9", 102.280, 64.530],
+  ["M9", 102.280, 72.530],
+  ["M9", 91.480, 56.530],
+  ["M9", 91.480, 64.530],
+  ["M9", 91.480, 72.530],
+  ["M9", 102.280, 106.530],
+  ["M9", 102.280, 114.530],
+  ["M9", 102.280, 122.530],
+  ["M9", 91.480, 106.530],
+  ["M9", 91.480, 114.530],
+  ["M9", 91.480, 122.530],
+  ["M9", 156.280, 6.530],
+  ["M9", 156.280, 14.530],
+  ["M9", 156.280, 22.530],
+  ["M9", 145.480, 6.530],
+  ["M9", 145.480, 14.530],
+  ["M9", 145.480, 22.530],
+  ["M9", 156.280, 56.530],
+  ["M9", 156.280, 64.530],
+  ["M9", 156.280, 72.530],
+  ["M9", 145.480, 56.530],
+  ["M9", 145.480, 64.530],
+  ["M9", 145.480, 72.530],
+  ["M9", 156.280, 106.530],
+  ["M9", 156.280, 114.530],
+  ["M9", 156.280, 122.530],
+  ["M9", 145.480, 106.530],
+  ["M9", 145.480, 114.530],
+  ["M9", 145.480, 122.530],
+  ["M9", 199.480, 6.530],
+  ["M9", 199.480, 14.530],
+  ["M9", 199.480, 22.530],
+  ["M9", 199.480, 56.530],
+  ["M9", 199.480, 64.530],
+  ["M9", 199.480, 72.530],
+  ["M9", 199.480, 106.530],
+  ["M9", 199.480, 114.530],
+  ["M9", 199.480, 122.530],
+  ["M9", 253.480, 6.530],
+  ["M9", 253.480, 14.530],
+  ["M9", 253.480, 22.530],
+  ["M9", 242.680, 6.530],
+  ["M9", 242.680, 14.530],
+  ["M9", 242.680, 22.530],
+  ["M9", 253.480, 56.530],
+  ["M9", 253.480, 64.530],
+  ["M9", 253.480, 72.530],
+  ["M9", 242.680, 56.530],
+  ["M9", 242.680, 64.530],
+  ["M9", 242.680, 72.530],
+  ["M9", 253.480, 106.530],
+  ["M9", 253.480, 114.530],
+  ["M9", 253.480, 122.530],
+  ["M9", 242.680, 106.530],
+  ["M9", 242.680, 114.530],
+  ["M9", 242.680, 122.530],
+  ["M9", 307.480, 6.530],
+  ["M9", 307.480, 14.530],
+  ["M9", 307.480, 22.530],
+  ["M9", 296.680, 6.530],
+  ["M9", 296.680, 14.530],
+  ["M9", 296.680, 22.530],
+  ["M9", 307.480, 56.530],
+  ["M9", 307.480, 64.530],
+  ["M9", 307.480, 72.530],
+  ["M9", 296.680, 56.530],
+  ["M9", 296.680, 64.530],
+  ["M9", 296.680, 72.530],
+  ["M9", 307.480, 106.530],
+  ["M9", 307.480, 114.530],
+  ["M9", 307.480, 122.530],
+  ["M9", 296.680, 106.530],
+  ["M9", 296.680, 114.530],
+  ["M9", 296.680, 122.530],
+  ["M9", 350.680, 6.530],
+  ["M9", 350.680, 14.530],
+  ["M9", 350.680, 22.530],
+  ["M9", 350.680, 56.530],
+  ["M9", 350.680, 64.530],
+  ["M9", 350.680, 72.530],
+  ["M9", 350.680, 106.530],
+  ["M9", 350.680, 114.530],
+  ["M9", 350.680, 122.530],
+  ["M9", 404.680, 6.530],
+  ["M9", 404.680, 14.530],
+  ["M9", 404.680, 22.530],
+  ["M9", 393.880, 6.530],
+  ["M9", 393.880, 14.530],
+  ["M9", 393.880, 22.530],
+  ["M9", 404.680, 56.530],
+  ["M9", 404.680, 64.530],
+  ["M9", 404.680, 72.530],
+  ["M9", 393.880, 56.530],
+  ["M9", 393.880, 64.530],
+  ["M9", 393.880, 72.530],
+  ["M9", 404.680, 106.530],
+  ["M9", 404.680, 114.530],
+  ["M9", 404.680, 122.530],
+  ["M9", 393.880, 106.530],
+  ["M9", 393.880, 114.530],
+  ["M9", 393.880, 122.530],
+  ["M9", 458.680, 6.530],
+  ["M9", 458.680, 14.530],
+  ["M9", 458.680, 22.530],
+  ["M9", 447.880, 6.530],
+  ["M9", 447.880, 14.530],
+  ["M9", 447.880, 22.530],
+  ["M9", 458.680, 56.530],
+  ["M9", 458.680, 64.530],
+  ["M9", 458.680, 72.530],
+  ["M9", 447.880, 56.530],
+  ["M9", 447.880, 64.530],
+  ["M9", 447.880, 72.530],
+  ["M9", 458.680, 106.530],
+  ["M9", 458.680, 114.530],
+  ["M9", 458.680, 122.530],
+  ["M9", 447.880, 106.530],
+  ["M9", 447.880, 114.530],
+  ["M9", 447.880, 122.530],
+  ["M9", 501.880, 6.530],
+  ["M9", 501.880, 14.530],
+  ["M9", 501.880, 22.530],
+  ["M9", 491.080, 6.530],
+  ["M9", 491.080, 14.530],
+  ["M9", 491.080, 22.530],
+  ["M9", 501.880, 56.530],
+  ["M9", 501.880, 64.530],
+  ["M9", 501.880, 72.530],
+  ["M9", 491.080, 56.530],
+  ["M9", 491.080, 64.530],
+  ["M9", 491.080, 72.530],
+  ["M9", 501.880, 106.530],
+  ["M9", 501.880, 114.530],
+  ["M9", 501.880, 122.530],
+  ["M9", 491.080, 106.530],
+  ["M9", 491.080, 114.530],
+  ["M9", 491.080, 122.530],
+  ["M9", 555.880, 6.530],
+  ["M9", 555.880, 14.530],
+  ["M9", 555.880, 22.530],
+  ["M9", 545.080, 6.530],
+  ["M9", 545.080, 14.530],
+  ["M9", 545.080, 22.530],
+  ["M9", 555.880, 56.530],
+  ["M9", 555.880, 64.530],
+  ["M9", 555.880, 72.530],
+  ["M9", 545.080, 56.530],
+  ["M9", 545.080, 64.530],
+  ["M9", 545.080, 72.530],
+  ["M9", 555.880, 106.530],
+  ["M9", 555.880, 114.530],
+  ["M9", 555.880, 122.530],
+  ["M9", 545.080, 106.530],
+  ["M9", 545.080, 114.530],
+  ["M9", 545.080, 122.530],
+  ["M9", 609.880, 6.530],
+  ["M9", 609.880, 14.530],
+  ["M9", 609.880, 22.530],
+  ["M9", 599.080, 6.530],
+  ["M9", 599.080, 14.530],
+  ["M9", 599.080, 22.530],
+  ["M9", 609.880, 56.530],
+  ["M9", 609.880, 64.530],
+  ["M9", 609.880, 72.530],
+  ["M9", 599.080, 56.530],
+  ["M9", 599.080, 64.530],
+  ["M9", 599.080, 72.530],
+  ["M9", 609.880, 106.530],
+  ["M9", 609.880, 114.530],
+  ["M9", 609.880, 122.530],
+  ["M9", 599.080, 106.530],
+  ["M9", 599.080, 114.530],
+  ["M9", 599.080, 122.530],
+  ["M9", 653.080, 6.530],
+  ["M9", 653.080, 14.530],
+  ["M9", 653.080, 22.530],
+  ["M9", 642.280, 6.530],
+  ["M9", 642.280, 14.530],
+  ["M9", 642.280, 22.530],
+  ["M9", 653.080, 56.530],
+  ["M9", 653.080, 64.530],
+  ["M9", 653.080, 72.530],
+  ["M9", 642.280, 56.530],
+  ["M9", 642.280, 64.530],
+  ["M9", 642.280, 72.530],
+  ["M9", 653.080, 106.530],
+  ["M9", 653.080, 114.530],
+  ["M9", 653.080, 122.530],
+  ["M9", 642.280, 106.530],
+  ["M9", 642.280, 114.530],
+  ["M9", 642.280, 122.530],
+  ["M9", 707.080, 6.530],
+  ["M9", 707.080, 14.530],
+  ["M9", 707.080, 22.530],
+  ["M9", 696.280, 6.530],
+  ["M9", 696.280, 14.530],
+  ["M9", 696.280, 22.530],
+  ["M9", 707.080, 56.530],
+  ["M9", 707.080, 64.530],
+  ["M9", 707.080, 72.530],
+  ["M9", 696.280, 56.530],
+  ["M9", 696.280, 64.530],
+  ["M9", 696.280, 72.530],
+  ["M9", 707.080, 106.530],
+  ["M9", 707.080, 114.530],
+  ["M9", 707.080, 122.530],
+  ["M9", 696.280, 106.530],
+  ["M9", 696.280, 114.530],
+  ["M9", 696.280, 122.530],
+  ["M9", 750.280, 6.530],
+  ["M9", 750.280, 14.530],
+  ["M9", 750.280, 22.530],
+  ["M9", 750.280, 56.530],
+  ["M9", 750.280, 64.530],
+  ["M9", 750.280, 72.530],
+  ["M9", 750.280, 106.530],
+  ["M9", 750.280, 114.530],
+  ["M9", 750.280, 122.530],
+]
+
 # HARDENED PARTITION
 [[macro]]
 name = "voq_port"
