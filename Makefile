@@ -11,8 +11,7 @@ FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
 .PHONY: all
-all: place-voq_port eq-voq_port image-voq_port gds-voq_port abstract-voq_port image-voq_port-routed \
-	synth-solstice_voq
+all: place-voq_port eq-voq_port image-voq_port image-voq_port-routed handoff
 
 # CONTENT STAMPS
 # A stamp lists the checksums of its inputs and is rewritten only when they
@@ -183,3 +182,23 @@ include tools/tools.mk
 include checks/sim_checks.mk
 include flow/solstice_voq/top.mk
 include checks/flat_checks.mk
+
+# HAND-OFF
+# GDS, abstract, one Liberty model per corner, netlist, parasitics and
+# constraints of each level, gathered in one folder a level.
+HANDOFF := $(BUILD)/handoff
+
+.PHONY: handoff
+handoff: $(VOQ_PORT_RESULTS)/6_final.gds $(VOQ_PORT_VIEW_FILES) \
+		$(SOLSTICE_VOQ_RESULTS)/6_final.gds $(SOLSTICE_VOQ_VIEW_FILES)
+	rm -rf $(HANDOFF)
+	for level in voq_port solstice_voq; do \
+		results=$(BUILD)/$$level/orfs/results/asap7/$$level/base; \
+		mkdir -p $(HANDOFF)/$$level; \
+		cp $$results/6_final.gds $(HANDOFF)/$$level/$$level.gds; \
+		cp $$results/6_final.v $(HANDOFF)/$$level/$$level.v; \
+		cp $$results/6_final.spef $(HANDOFF)/$$level/$$level.spef; \
+		cp $$results/6_final.sdc $(HANDOFF)/$$level/$$level.sdc; \
+		cp $(BUILD)/$$level/views/$$level.lef $(BUILD)/$$level/views/$${level}_*.lib $(HANDOFF)/$$level/; \
+	done
+	ls -l $(HANDOFF)/*

@@ -6,13 +6,14 @@ read_db $::env(VIEW_DB)
 set block [ord::get_db_block]
 
 # CONSTRAINTS
-# The top drives the clock port with its own tree, so the set_driving_cell
-# lines are left out. Kept in, the clock port's driver would be counted into
+# The level above drives the clock port with its own tree, so the
+# set_driving_cell lines are left out. Kept in, the clock port's driver would be counted into
 # every arc of the model (about 25 ps).
 set sdc_in [open $::env(VIEW_SDC)]
 set sdc_text [string map [list "\\\n" " "] [read $sdc_in]]
 close $sdc_in
-set sdc_file $::env(VIEW_DIR)/voq_port_$corner.sdc
+set cell_name [$block getName]
+set sdc_file $::env(VIEW_DIR)/${cell_name}_$corner.sdc
 set sdc_out [open $sdc_file w]
 foreach line [split $sdc_text \n] {
     if {![string match set_driving_cell* [string trim $line]]} {
@@ -25,12 +26,14 @@ read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 
 # DERATES
-# The top derates every cell by 5%, this model included. The model keeps only
-# the macros' further 5%, which their typical-only views carry.
+# The level above derates every cell by 5%, this model included. The model
+# keeps only the SRAMs' further 5%, which their typical-only views carry.
 unset_timing_derate
-set macro_views [get_lib_cells {*/fakeregfile_64x64 */fakeram7_256x32}]
-set_timing_derate -early -cell_delay 0.95 $macro_views
-set_timing_derate -late -cell_delay 1.05 $macro_views
+set macro_views [get_lib_cells -quiet {*/fakeregfile_64x64 */fakeram7_256x32}]
+if {[llength $macro_views] > 0} {
+    set_timing_derate -early -cell_delay 0.95 $macro_views
+    set_timing_derate -late -cell_delay 1.05 $macro_views
+}
 
 # PARASITICS
 read_spef $::env(VIEW_SPEF)
@@ -38,8 +41,8 @@ read_spef $::env(VIEW_SPEF)
 # VIEWS
 # write_timing_model counts a source latency into the model, so it is zero.
 set_clock_latency -source 0 [all_clocks]
-write_timing_model -library_name voq_port_$corner -cell_name voq_port $::env(VIEW_DIR)/voq_port_$corner.lib
+write_timing_model -library_name ${cell_name}_$corner -cell_name $cell_name $::env(VIEW_DIR)/${cell_name}_$corner.lib
 if {$corner eq "slow"} {
-    write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/voq_port.lef
+    write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/$cell_name.lef
 }
 puts "View $corner of [$block getName]: [llength [$block getInsts]] instances"

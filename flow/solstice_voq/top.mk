@@ -25,6 +25,15 @@ ORFS_SOLSTICE_VOQ = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	WORK_HOME=$(abspath $(SOLSTICE_VOQ_ORFS)) \
 	OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(NUM_CORES)
 
+# HAND-OFF VIEWS
+# The abstract and one Liberty model for each corner, as for the partition.
+SOLSTICE_VOQ_VIEWS := $(BUILD)/solstice_voq/views
+SOLSTICE_VOQ_VIEW_FILES := $(addprefix $(SOLSTICE_VOQ_VIEWS)/,solstice_voq.lef solstice_voq_slow.lib \
+	solstice_voq_typical.lib solstice_voq_fast.lib)
+
+.PHONY: abstract-solstice_voq
+abstract-solstice_voq: $(SOLSTICE_VOQ_VIEW_FILES)
+
 include tools/top_backend.mk
 
 .PHONY: floorplan-solstice_voq place-solstice_voq
