@@ -71,20 +71,19 @@ $(VOQ_PORT_RESULTS)/6_final.gds: $(VOQ_PORT_RESULTS)/6_final.def
 	$(ORFS_VOQ_PORT) do-gds
 
 # Each corner's model is written in a session of its own from the final
-# database, which only laypnr reads.
-define write_partition_view
-	VIEW_CORNER=$(1) VIEW_LIBS="$(2) $(MACRO_LIBS)" VIEW_DB=$(VOQ_PORT_RESULTS)/6_final.odb \
-	VIEW_SPEF=$(VOQ_PORT_RESULTS)/6_final.spef VIEW_SDC=$(VOQ_PORT_SDC) VIEW_DIR=$(VOQ_PORT_VIEWS) \
-	PLATFORM_DIR=$(KIT) \
-	$(LAYOUT_EXE) -exit flow/voq_port/views.tcl > $(VOQ_PORT_VIEWS)/$(1).log 2>&1 \
-		|| (tail -20 $(VOQ_PORT_VIEWS)/$(1).log; false)
+# database, which only laypnr reads. Arguments: corner, libraries, results
+# folder, constraints, views folder.
+define write_view
+	VIEW_CORNER=$(1) VIEW_LIBS="$(2)" VIEW_DB=$(3)/6_final.odb VIEW_SPEF=$(3)/6_final.spef \
+	VIEW_SDC=$(4) VIEW_DIR=$(5) PLATFORM_DIR=$(KIT) \
+	$(LAYOUT_EXE) -exit flow/views.tcl > $(5)/$(1).log 2>&1 || (tail -20 $(5)/$(1).log; false)
 endef
 
-$(VOQ_PORT_VIEW_FILES) &: $(VOQ_PORT_RESULTS)/6_final.def flow/voq_port/views.tcl
+$(VOQ_PORT_VIEW_FILES) &: $(VOQ_PORT_RESULTS)/6_final.def flow/views.tcl
 	rm -rf $(VOQ_PORT_VIEWS) && mkdir -p $(VOQ_PORT_VIEWS)
-	$(call write_partition_view,slow,$(SLOW_LIBS))
-	$(call write_partition_view,typical,$(TYPICAL_CORNER_LIBS))
-	$(call write_partition_view,fast,$(FAST_CORNER_LIBS))
+	$(call write_view,slow,$(SLOW_LIBS) $(MACRO_LIBS),$(VOQ_PORT_RESULTS),$(VOQ_PORT_SDC),$(VOQ_PORT_VIEWS))
+	$(call write_view,typical,$(TYPICAL_CORNER_LIBS) $(MACRO_LIBS),$(VOQ_PORT_RESULTS),$(VOQ_PORT_SDC),$(VOQ_PORT_VIEWS))
+	$(call write_view,fast,$(FAST_CORNER_LIBS) $(MACRO_LIBS),$(VOQ_PORT_RESULTS),$(VOQ_PORT_SDC),$(VOQ_PORT_VIEWS))
 	grep -h "^View" $(VOQ_PORT_VIEWS)/slow.log $(VOQ_PORT_VIEWS)/typical.log $(VOQ_PORT_VIEWS)/fast.log
 
 # EQUIVALENCE

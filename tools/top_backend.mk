@@ -4,3 +4,11 @@
 # trees are built without looking at the data paths (-no_timing), with at
 # most 40 ps of skew inside a tree. Note that -max_skew 0 means no limit.
 ORFS_SOLSTICE_VOQ += CTS_ARGS="-no_timing -max_skew 40"
+
+# The top's views read the partition's model of the same corner.
+$(SOLSTICE_VOQ_VIEW_FILES) &: $(SOLSTICE_VOQ_RESULTS)/6_final.def $(VOQ_PORT_VIEW_FILES) flow/views.tcl
+	rm -rf $(SOLSTICE_VOQ_VIEWS) && mkdir -p $(SOLSTICE_VOQ_VIEWS)
+	$(call write_view,slow,$(SLOW_LIBS) $(VOQ_PORT_VIEWS)/voq_port_slow.lib,$(SOLSTICE_VOQ_RESULTS),$(TOP_SDC),$(SOLSTICE_VOQ_VIEWS))
+	$(call write_view,typical,$(TYPICAL_CORNER_LIBS) $(VOQ_PORT_VIEWS)/voq_port_typical.lib,$(SOLSTICE_VOQ_RESULTS),$(TOP_SDC),$(SOLSTICE_VOQ_VIEWS))
+	$(call write_view,fast,$(FAST_CORNER_LIBS) $(VOQ_PORT_VIEWS)/voq_port_fast.lib,$(SOLSTICE_VOQ_RESULTS),$(TOP_SDC),$(SOLSTICE_VOQ_VIEWS))
+	grep -h "^View" $(SOLSTICE_VOQ_VIEWS)/slow.log $(SOLSTICE_VOQ_VIEWS)/typical.log $(SOLSTICE_VOQ_VIEWS)/fast.log
