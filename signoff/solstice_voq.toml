@@ -78,515 +78,785 @@ output_ns = [0.0, 5.0]
 # the die's middle. make bump-sources prints this block again.
 [power]
 # Written by flow/solstice_voq/bump_sources.py from the floorplan: bumps on a 50 um grid per rail, each a 20 um pad over the M9 straps below it
-# VDD: 45 bumps, 261 points
+# VDD: 45 bumps, 396 points
 sources.VDD = [
   ["M9", 29.280, 6.530],
   ["M9", 29.280, 14.530],
   ["M9", 29.280, 22.530],
-  ["M9", 18.480, 6.530],
-  ["M9", 18.480, 14.530],
-  ["M9", 18.480, 22.530],
+  ["M9", 22.080, 6.530],
+  ["M9", 22.080, 14.530],
+  ["M9", 22.080, 22.530],
   ["M9", 29.280, 56.530],
   ["M9", 29.280, 64.530],
   ["M9", 29.280, 72.530],
-  ["M9", 18.480, 56.530],
-  ["M9", 18.480, 64.530],
-  ["M9", 18.480, 72.530],
+  ["M9", 22.080, 56.530],
+  ["M9", 22.080, 64.530],
+  ["M9", 22.080, 72.530],
   ["M9", 29.280, 106.530],
   ["M9", 29.280, 114.530],
   ["M9", 29.280, 122.530],
-  ["M9", 18.480, 106.530],
-  ["M9", 18.480, 114.530],
-  ["M9", 18.480, 122.530],
-  ["M9", 83.280, 6.530],
-  ["M9", 83.280, 14.530],
-  ["M9", 83.280, 22.530],
+  ["M9", 22.080, 106.530],
+  ["M9", 22.080, 114.530],
+  ["M9", 22.080, 122.530],
+  ["M9", 79.680, 6.530],
+  ["M9", 79.680, 14.530],
+  ["M9", 79.680, 22.530],
   ["M9", 72.480, 6.530],
   ["M9", 72.480, 14.530],
   ["M9", 72.480, 22.530],
-  ["M9", 83.280, 56.530],
-  ["M9", 83.280, 64.530],
-  ["M9", 83.280, 72.530],
+  ["M9", 65.280, 6.530],
+  ["M9", 65.280, 14.530],
+  ["M9", 65.280, 22.530],
+  ["M9", 79.680, 56.530],
+  ["M9", 79.680, 64.530],
+  ["M9", 79.680, 72.530],
   ["M9", 72.480, 56.530],
   ["M9", 72.480, 64.530],
   ["M9", 72.480, 72.530],
-  ["M9", 83.280, 106.530],
-  ["M9", 83.280, 114.530],
-  ["M9", 83.280, 122.530],
+  ["M9", 65.280, 56.530],
+  ["M9", 65.280, 64.530],
+  ["M9", 65.280, 72.530],
+  ["M9", 79.680, 106.530],
+  ["M9", 79.680, 114.530],
+  ["M9", 79.680, 122.530],
   ["M9", 72.480, 106.530],
   ["M9", 72.480, 114.530],
   ["M9", 72.480, 122.530],
-  ["M9", 126.480, 6.530],
-  ["M9", 126.480, 14.530],
-  ["M9", 126.480, 22.530],
+  ["M9", 65.280, 106.530],
+  ["M9", 65.280, 114.530],
+  ["M9", 65.280, 122.530],
+  ["M9", 130.080, 6.530],
+  ["M9", 130.080, 14.530],
+  ["M9", 130.080, 22.530],
+  ["M9", 122.880, 6.530],
+  ["M9", 122.880, 14.530],
+  ["M9", 122.880, 22.530],
   ["M9", 115.680, 6.530],
   ["M9", 115.680, 14.530],
   ["M9", 115.680, 22.530],
-  ["M9", 126.480, 56.530],
-  ["M9", 126.480, 64.530],
-  ["M9", 126.480, 72.530],
+  ["M9", 130.080, 56.530],
+  ["M9", 130.080, 64.530],
+  ["M9", 130.080, 72.530],
+  ["M9", 122.880, 56.530],
+  ["M9", 122.880, 64.530],
+  ["M9", 122.880, 72.530],
   ["M9", 115.680, 56.530],
   ["M9", 115.680, 64.530],
   ["M9", 115.680, 72.530],
-  ["M9", 126.480, 106.530],
-  ["M9", 126.480, 114.530],
-  ["M9", 126.480, 122.530],
+  ["M9", 130.080, 106.530],
+  ["M9", 130.080, 114.530],
+  ["M9", 130.080, 122.530],
+  ["M9", 122.880, 106.530],
+  ["M9", 122.880, 114.530],
+  ["M9", 122.880, 122.530],
   ["M9", 115.680, 106.530],
   ["M9", 115.680, 114.530],
   ["M9", 115.680, 122.530],
   ["M9", 180.480, 6.530],
   ["M9", 180.480, 14.530],
   ["M9", 180.480, 22.530],
-  ["M9", 169.680, 6.530],
-  ["M9", 169.680, 14.530],
-  ["M9", 169.680, 22.530],
+  ["M9", 173.280, 6.530],
+  ["M9", 173.280, 14.530],
+  ["M9", 173.280, 22.530],
+  ["M9", 166.080, 6.530],
+  ["M9", 166.080, 14.530],
+  ["M9", 166.080, 22.530],
   ["M9", 180.480, 56.530],
   ["M9", 180.480, 64.530],
   ["M9", 180.480, 72.530],
-  ["M9", 169.680, 56.530],
-  ["M9", 169.680, 64.530],
-  ["M9", 169.680, 72.530],
+  ["M9", 173.280, 56.530],
+  ["M9", 173.280, 64.530],
+  ["M9", 173.280, 72.530],
+  ["M9", 166.080, 56.530],
+  ["M9", 166.080, 64.530],
+  ["M9", 166.080, 72.530],
   ["M9", 180.480, 106.530],
   ["M9", 180.480, 114.530],
   ["M9", 180.480, 122.530],
-  ["M9", 169.680, 106.530],
-  ["M9", 169.680, 114.530],
-  ["M9", 169.680, 122.530],
-  ["M9", 234.480, 6.530],
-  ["M9", 234.480, 14.530],
-  ["M9", 234.480, 22.530],
+  ["M9", 173.280, 106.530],
+  ["M9", 173.280, 114.530],
+  ["M9", 173.280, 122.530],
+  ["M9", 166.080, 106.530],
+  ["M9", 166.080, 114.530],
+  ["M9", 166.080, 122.530],
+  ["M9", 230.880, 6.530],
+  ["M9", 230.880, 14.530],
+  ["M9", 230.880, 22.530],
   ["M9", 223.680, 6.530],
   ["M9", 223.680, 14.530],
   ["M9", 223.680, 22.530],
-  ["M9", 234.480, 56.530],
-  ["M9", 234.480, 64.530],
-  ["M9", 234.480, 72.530],
+  ["M9", 216.480, 6.530],
+  ["M9", 216.480, 14.530],
+  ["M9", 216.480, 22.530],
+  ["M9", 230.880, 56.530],
+  ["M9", 230.880, 64.530],
+  ["M9", 230.880, 72.530],
   ["M9", 223.680, 56.530],
   ["M9", 223.680, 64.530],
   ["M9", 223.680, 72.530],
-  ["M9", 234.480, 106.530],
-  ["M9", 234.480, 114.530],
-  ["M9", 234.480, 122.530],
+  ["M9", 216.480, 56.530],
+  ["M9", 216.480, 64.530],
+  ["M9", 216.480, 72.530],
+  ["M9", 230.880, 106.530],
+  ["M9", 230.880, 114.530],
+  ["M9", 230.880, 122.530],
   ["M9", 223.680, 106.530],
   ["M9", 223.680, 114.530],
   ["M9", 223.680, 122.530],
-  ["M9", 277.680, 6.530],
-  ["M9", 277.680, 14.530],
-  ["M9", 277.680, 22.530],
+  ["M9", 216.480, 106.530],
+  ["M9", 216.480, 114.530],
+  ["M9", 216.480, 122.530],
+  ["M9", 281.280, 6.530],
+  ["M9", 281.280, 14.530],
+  ["M9", 281.280, 22.530],
+  ["M9", 274.080, 6.530],
+  ["M9", 274.080, 14.530],
+  ["M9", 274.080, 22.530],
   ["M9", 266.880, 6.530],
   ["M9", 266.880, 14.530],
   ["M9", 266.880, 22.530],
-  ["M9", 277.680, 56.530],
-  ["M9", 277.680, 64.530],
-  ["M9", 277.680, 72.530],
+  ["M9", 281.280, 56.530],
+  ["M9", 281.280, 64.530],
+  ["M9", 281.280, 72.530],
+  ["M9", 274.080, 56.530],
+  ["M9", 274.080, 64.530],
+  ["M9", 274.080, 72.530],
   ["M9", 266.880, 56.530],
   ["M9", 266.880, 64.530],
   ["M9", 266.880, 72.530],
-  ["M9", 277.680, 106.530],
-  ["M9", 277.680, 114.530],
-  ["M9", 277.680, 122.530],
+  ["M9", 281.280, 106.530],
+  ["M9", 281.280, 114.530],
+  ["M9", 281.280, 122.530],
+  ["M9", 274.080, 106.530],
+  ["M9", 274.080, 114.530],
+  ["M9", 274.080, 122.530],
   ["M9", 266.880, 106.530],
   ["M9", 266.880, 114.530],
   ["M9", 266.880, 122.530],
   ["M9", 331.680, 6.530],
   ["M9", 331.680, 14.530],
   ["M9", 331.680, 22.530],
-  ["M9", 320.880, 6.530],
-  ["M9", 320.880, 14.530],
-  ["M9", 320.880, 22.530],
+  ["M9", 324.480, 6.530],
+  ["M9", 324.480, 14.530],
+  ["M9", 324.480, 22.530],
+  ["M9", 317.280, 6.530],
+  ["M9", 317.280, 14.530],
+  ["M9", 317.280, 22.530],
   ["M9", 331.680, 56.530],
   ["M9", 331.680, 64.530],
   ["M9", 331.680, 72.530],
-  ["M9", 320.880, 56.530],
-  ["M9", 320.880, 64.530],
-  ["M9", 320.880, 72.530],
+  ["M9", 324.480, 56.530],
+  ["M9", 324.480, 64.530],
+  ["M9", 324.480, 72.530],
+  ["M9", 317.280, 56.530],
+  ["M9", 317.280, 64.530],
+  ["M9", 317.280, 72.530],
   ["M9", 331.680, 106.530],
   ["M9", 331.680, 114.530],
   ["M9", 331.680, 122.530],
-  ["M9", 320.880, 106.530],
-  ["M9", 320.880, 114.530],
-  ["M9", 320.880, 122.530],
+  ["M9", 324.480, 106.530],
+  ["M9", 324.480, 114.530],
+  ["M9", 324.480, 122.530],
+  ["M9", 317.280, 106.530],
+  ["M9", 317.280, 114.530],
+  ["M9", 317.280, 122.530],
+  ["M9", 382.080, 6.530],
+  ["M9", 382.080, 14.530],
+  ["M9", 382.080, 22.530],
   ["M9", 374.880, 6.530],
   ["M9", 374.880, 14.530],
   ["M9", 374.880, 22.530],
+  ["M9", 367.680, 6.530],
+  ["M9", 367.680, 14.530],
+  ["M9", 367.680, 22.530],
+  ["M9", 382.080, 56.530],
+  ["M9", 382.080, 64.530],
+  ["M9", 382.080, 72.530],
   ["M9", 374.880, 56.530],
   ["M9", 374.880, 64.530],
   ["M9", 374.880, 72.530],
+  ["M9", 367.680, 56.530],
+  ["M9", 367.680, 64.530],
+  ["M9", 367.680, 72.530],
+  ["M9", 382.080, 106.530],
+  ["M9", 382.080, 114.530],
+  ["M9", 382.080, 122.530],
   ["M9", 374.880, 106.530],
   ["M9", 374.880, 114.530],
   ["M9", 374.880, 122.530],
-  ["M9", 428.880, 6.530],
-  ["M9", 428.880, 14.530],
-  ["M9", 428.880, 22.530],
+  ["M9", 367.680, 106.530],
+  ["M9", 367.680, 114.530],
+  ["M9", 367.680, 122.530],
+  ["M9", 432.480, 6.530],
+  ["M9", 432.480, 14.530],
+  ["M9", 432.480, 22.530],
+  ["M9", 425.280, 6.530],
+  ["M9", 425.280, 14.530],
+  ["M9", 425.280, 22.530],
   ["M9", 418.080, 6.530],
   ["M9", 418.080, 14.530],
   ["M9", 418.080, 22.530],
-  ["M9", 428.880, 56.530],
-  ["M9", 428.880, 64.530],
-  ["M9", 428.880, 72.530],
+  ["M9", 432.480, 56.530],
+  ["M9", 432.480, 64.530],
+  ["M9", 432.480, 72.530],
+  ["M9", 425.280, 56.530],
+  ["M9", 425.280, 64.530],
+  ["M9", 425.280, 72.530],
   ["M9", 418.080, 56.530],
   ["M9", 418.080, 64.530],
   ["M9", 418.080, 72.530],
-  ["M9", 428.880, 106.530],
-  ["M9", 428.880, 114.530],
-  ["M9", 428.880, 122.530],
+  ["M9", 432.480, 106.530],
+  ["M9", 432.480, 114.530],
+  ["M9", 432.480, 122.530],
+  ["M9", 425.280, 106.530],
+  ["M9", 425.280, 114.530],
+  ["M9", 425.280, 122.530],
   ["M9", 418.080, 106.530],
   ["M9", 418.080, 114.530],
   ["M9", 418.080, 122.530],
   ["M9", 482.880, 6.530],
   ["M9", 482.880, 14.530],
   ["M9", 482.880, 22.530],
-  ["M9", 472.080, 6.530],
-  ["M9", 472.080, 14.530],
-  ["M9", 472.080, 22.530],
+  ["M9", 475.680, 6.530],
+  ["M9", 475.680, 14.530],
+  ["M9", 475.680, 22.530],
+  ["M9", 468.480, 6.530],
+  ["M9", 468.480, 14.530],
+  ["M9", 468.480, 22.530],
   ["M9", 482.880, 56.530],
   ["M9", 482.880, 64.530],
   ["M9", 482.880, 72.530],
-  ["M9", 472.080, 56.530],
-  ["M9", 472.080, 64.530],
-  ["M9", 472.080, 72.530],
+  ["M9", 475.680, 56.530],
+  ["M9", 475.680, 64.530],
+  ["M9", 475.680, 72.530],
+  ["M9", 468.480, 56.530],
+  ["M9", 468.480, 64.530],
+  ["M9", 468.480, 72.530],
   ["M9", 482.880, 106.530],
   ["M9", 482.880, 114.530],
   ["M9", 482.880, 122.530],
-  ["M9", 472.080, 106.530],
-  ["M9", 472.080, 114.530],
-  ["M9", 472.080, 122.530],
+  ["M9", 475.680, 106.530],
+  ["M9", 475.680, 114.530],
+  ["M9", 475.680, 122.530],
+  ["M9", 468.480, 106.530],
+  ["M9", 468.480, 114.530],
+  ["M9", 468.480, 122.530],
+  ["M9", 533.280, 6.530],
+  ["M9", 533.280, 14.530],
+  ["M9", 533.280, 22.530],
   ["M9", 526.080, 6.530],
   ["M9", 526.080, 14.530],
   ["M9", 526.080, 22.530],
-  ["M9", 515.280, 6.530],
-  ["M9", 515.280, 14.530],
-  ["M9", 515.280, 22.530],
+  ["M9", 518.880, 6.530],
+  ["M9", 518.880, 14.530],
+  ["M9", 518.880, 22.530],
+  ["M9", 533.280, 56.530],
+  ["M9", 533.280, 64.530],
+  ["M9", 533.280, 72.530],
   ["M9", 526.080, 56.530],
   ["M9", 526.080, 64.530],
   ["M9", 526.080, 72.530],
-  ["M9", 515.280, 56.530],
-  ["M9", 515.280, 64.530],
-  ["M9", 515.280, 72.530],
+  ["M9", 518.880, 56.530],
+  ["M9", 518.880, 64.530],
+  ["M9", 518.880, 72.530],
+  ["M9", 533.280, 106.530],
+  ["M9", 533.280, 114.530],
+  ["M9", 533.280, 122.530],
   ["M9", 526.080, 106.530],
   ["M9", 526.080, 114.530],
   ["M9", 526.080, 122.530],
-  ["M9", 515.280, 106.530],
-  ["M9", 515.280, 114.530],
-  ["M9", 515.280, 122.530],
-  ["M9", 580.080, 6.530],
-  ["M9", 580.080, 14.530],
-  ["M9", 580.080, 22.530],
+  ["M9", 518.880, 106.530],
+  ["M9", 518.880, 114.530],
+  ["M9", 518.880, 122.530],
+  ["M9", 583.680, 6.530],
+  ["M9", 583.680, 14.530],
+  ["M9", 583.680, 22.530],
+  ["M9", 576.480, 6.530],
+  ["M9", 576.480, 14.530],
+  ["M9", 576.480, 22.530],
   ["M9", 569.280, 6.530],
   ["M9", 569.280, 14.530],
   ["M9", 569.280, 22.530],
-  ["M9", 580.080, 56.530],
-  ["M9", 580.080, 64.530],
-  ["M9", 580.080, 72.530],
+  ["M9", 583.680, 56.530],
+  ["M9", 583.680, 64.530],
+  ["M9", 583.680, 72.530],
+  ["M9", 576.480, 56.530],
+  ["M9", 576.480, 64.530],
+  ["M9", 576.480, 72.530],
   ["M9", 569.280, 56.530],
   ["M9", 569.280, 64.530],
   ["M9", 569.280, 72.530],
-  ["M9", 580.080, 106.530],
-  ["M9", 580.080, 114.530],
-  ["M9", 580.080, 122.530],
+  ["M9", 583.680, 106.530],
+  ["M9", 583.680, 114.530],
+  ["M9", 583.680, 122.530],
+  ["M9", 576.480, 106.530],
+  ["M9", 576.480, 114.530],
+  ["M9", 576.480, 122.530],
   ["M9", 569.280, 106.530],
   ["M9", 569.280, 114.530],
   ["M9", 569.280, 122.530],
   ["M9", 634.080, 6.530],
   ["M9", 634.080, 14.530],
   ["M9", 634.080, 22.530],
-  ["M9", 623.280, 6.530],
-  ["M9", 623.280, 14.530],
-  ["M9", 623.280, 22.530],
+  ["M9", 626.880, 6.530],
+  ["M9", 626.880, 14.530],
+  ["M9", 626.880, 22.530],
+  ["M9", 619.680, 6.530],
+  ["M9", 619.680, 14.530],
+  ["M9", 619.680, 22.530],
   ["M9", 634.080, 56.530],
   ["M9", 634.080, 64.530],
   ["M9", 634.080, 72.530],
-  ["M9", 623.280, 56.530],
-  ["M9", 623.280, 64.530],
-  ["M9", 623.280, 72.530],
+  ["M9", 626.880, 56.530],
+  ["M9", 626.880, 64.530],
+  ["M9", 626.880, 72.530],
+  ["M9", 619.680, 56.530],
+  ["M9", 619.680, 64.530],
+  ["M9", 619.680, 72.530],
   ["M9", 634.080, 106.530],
   ["M9", 634.080, 114.530],
   ["M9", 634.080, 122.530],
-  ["M9", 623.280, 106.530],
-  ["M9", 623.280, 114.530],
-  ["M9", 623.280, 122.530],
+  ["M9", 626.880, 106.530],
+  ["M9", 626.880, 114.530],
+  ["M9", 626.880, 122.530],
+  ["M9", 619.680, 106.530],
+  ["M9", 619.680, 114.530],
+  ["M9", 619.680, 122.530],
+  ["M9", 684.480, 6.530],
+  ["M9", 684.480, 14.530],
+  ["M9", 684.480, 22.530],
   ["M9", 677.280, 6.530],
   ["M9", 677.280, 14.530],
   ["M9", 677.280, 22.530],
-  ["M9", 666.480, 6.530],
-  ["M9", 666.480, 14.530],
-  ["M9", 666.480, 22.530],
+  ["M9", 670.080, 6.530],
+  ["M9", 670.080, 14.530],
+  ["M9", 670.080, 22.530],
+  ["M9", 684.480, 56.530],
+  ["M9", 684.480, 64.530],
+  ["M9", 684.480, 72.530],
   ["M9", 677.280, 56.530],
   ["M9", 677.280, 64.530],
   ["M9", 677.280, 72.530],
-  ["M9", 666.480, 56.530],
-  ["M9", 666.480, 64.530],
-  ["M9", 666.480, 72.530],
+  ["M9", 670.080, 56.530],
+  ["M9", 670.080, 64.530],
+  ["M9", 670.080, 72.530],
+  ["M9", 684.480, 106.530],
+  ["M9", 684.480, 114.530],
+  ["M9", 684.480, 122.530],
   ["M9", 677.280, 106.530],
   ["M9", 677.280, 114.530],
   ["M9", 677.280, 122.530],
-  ["M9", 666.480, 106.530],
-  ["M9", 666.480, 114.530],
-  ["M9", 666.480, 122.530],
-  ["M9", 731.280, 6.530],
-  ["M9", 731.280, 14.530],
-  ["M9", 731.280, 22.530],
+  ["M9", 670.080, 106.530],
+  ["M9", 670.080, 114.530],
+  ["M9", 670.080, 122.530],
+  ["M9", 734.880, 6.530],
+  ["M9", 734.880, 14.530],
+  ["M9", 734.880, 22.530],
+  ["M9", 727.680, 6.530],
+  ["M9", 727.680, 14.530],
+  ["M9", 727.680, 22.530],
   ["M9", 720.480, 6.530],
   ["M9", 720.480, 14.530],
   ["M9", 720.480, 22.530],
-  ["M9", 731.280, 56.530],
-  ["M9", 731.280, 64.530],
-  ["M9", 731.280, 72.530],
+  ["M9", 734.880, 56.530],
+  ["M9", 734.880, 64.530],
+  ["M9", 734.880, 72.530],
+  ["M9", 727.680, 56.530],
+  ["M9", 727.680, 64.530],
+  ["M9", 727.680, 72.530],
   ["M9", 720.480, 56.530],
   ["M9", 720.480, 64.530],
   ["M9", 720.480, 72.530],
-  ["M9", 731.280, 106.530],
-  ["M9", 731.280, 114.530],
-  ["M9", 731.280, 122.530],
+  ["M9", 734.880, 106.530],
+  ["M9", 734.880, 114.530],
+  ["M9", 734.880, 122.530],
+  ["M9", 727.680, 106.530],
+  ["M9", 727.680, 114.530],
+  ["M9", 727.680, 122.530],
   ["M9", 720.480, 106.530],
   ["M9", 720.480, 114.530],
   ["M9", 720.480, 122.530],
 ]
-# VSS: 45 bumps, 243 points
+# VSS: 45 bumps, 378 points
 sources.VSS = [
-  ["M9", 59.080, 6.530],
-  ["M9", 59.080, 14.530],
-  ["M9", 59.080, 22.530],
+  ["M9", 55.480, 6.530],
+  ["M9", 55.480, 14.530],
+  ["M9", 55.480, 22.530],
   ["M9", 48.280, 6.530],
   ["M9", 48.280, 14.530],
   ["M9", 48.280, 22.530],
-  ["M9", 59.080, 56.530],
-  ["M9", 59.080, 64.530],
-  ["M9", 59.080, 72.530],
+  ["M9", 41.080, 6.530],
+  ["M9", 41.080, 14.530],
+  ["M9", 41.080, 22.530],
+  ["M9", 55.480, 56.530],
+  ["M9", 55.480, 64.530],
+  ["M9", 55.480, 72.530],
   ["M9", 48.280, 56.530],
   ["M9", 48.280, 64.530],
   ["M9", 48.280, 72.530],
-  ["M9", 59.080, 106.530],
-  ["M9", 59.080, 114.530],
-  ["M9", 59.080, 122.530],
+  ["M9", 41.080, 56.530],
+  ["M9", 41.080, 64.530],
+  ["M9", 41.080, 72.530],
+  ["M9", 55.480, 106.530],
+  ["M9", 55.480, 114.530],
+  ["M9", 55.480, 122.530],
   ["M9", 48.280, 106.530],
   ["M9", 48.280, 114.530],
   ["M9", 48.280, 122.530],
-  ["M9", 102.280, 6.530],
-  ["M9", 102.280, 14.530],
-  ["M9", 102.280, 22.530],
+  ["M9", 41.080, 106.530],
+  ["M9", 41.080, 114.530],
+  ["M9", 41.080, 122.530],
+  ["M9", 105.880, 6.530],
+  ["M9", 105.880, 14.530],
+  ["M9", 105.880, 22.530],
+  ["M9", 98.680, 6.530],
+  ["M9", 98.680, 14.530],
+  ["M9", 98.680, 22.530],
   ["M9", 91.480, 6.530],
   ["M9", 91.480, 14.530],
   ["M9", 91.480, 22.530],
-  ["M9", 102.280, 56.530],
-  ["M9", 102.280, 64.530],
-  ["M9", 102.280, 72.530],
+  ["M9", 105.880, 56.530],
+  ["M9", 105.880, 64.530],
+  ["M9", 105.880, 72.530],
+  ["M9", 98.680, 56.530],
+  ["M9", 98.680, 64.530],
+  ["M9", 98.680, 72.530],
   ["M9", 91.480, 56.530],
   ["M9", 91.480, 64.530],
   ["M9", 91.480, 72.530],
-  ["M9", 102.280, 106.530],
-  ["M9", 102.280, 114.530],
-  ["M9", 102.280, 122.530],
+  ["M9", 105.880, 106.530],
+  ["M9", 105.880, 114.530],
+  ["M9", 105.880, 122.530],
+  ["M9", 98.680, 106.530],
+  ["M9", 98.680, 114.530],
+  ["M9", 98.680, 122.530],
   ["M9", 91.480, 106.530],
   ["M9", 91.480, 114.530],
   ["M9", 91.480, 122.530],
   ["M9", 156.280, 6.530],
   ["M9", 156.280, 14.530],
   ["M9", 156.280, 22.530],
-  ["M9", 145.480, 6.530],
-  ["M9", 145.480, 14.530],
-  ["M9", 145.480, 22.530],
+  ["M9", 149.080, 6.530],
+  ["M9", 149.080, 14.530],
+  ["M9", 149.080, 22.530],
+  ["M9", 141.880, 6.530],
+  ["M9", 141.880, 14.530],
+  ["M9", 141.880, 22.530],
   ["M9", 156.280, 56.530],
   ["M9", 156.280, 64.530],
   ["M9", 156.280, 72.530],
-  ["M9", 145.480, 56.530],
-  ["M9", 145.480, 64.530],
-  ["M9", 145.480, 72.530],
+  ["M9", 149.080, 56.530],
+  ["M9", 149.080, 64.530],
+  ["M9", 149.080, 72.530],
+  ["M9", 141.880, 56.530],
+  ["M9", 141.880, 64.530],
+  ["M9", 141.880, 72.530],
   ["M9", 156.280, 106.530],
   ["M9", 156.280, 114.530],
   ["M9", 156.280, 122.530],
-  ["M9", 145.480, 106.530],
-  ["M9", 145.480, 114.530],
-  ["M9", 145.480, 122.530],
+  ["M9", 149.080, 106.530],
+  ["M9", 149.080, 114.530],
+  ["M9", 149.080, 122.530],
+  ["M9", 141.880, 106.530],
+  ["M9", 141.880, 114.530],
+  ["M9", 141.880, 122.530],
+  ["M9", 206.680, 6.530],
+  ["M9", 206.680, 14.530],
+  ["M9", 206.680, 22.530],
   ["M9", 199.480, 6.530],
   ["M9", 199.480, 14.530],
   ["M9", 199.480, 22.530],
+  ["M9", 192.280, 6.530],
+  ["M9", 192.280, 14.530],
+  ["M9", 192.280, 22.530],
+  ["M9", 206.680, 56.530],
+  ["M9", 206.680, 64.530],
+  ["M9", 206.680, 72.530],
   ["M9", 199.480, 56.530],
   ["M9", 199.480, 64.530],
   ["M9", 199.480, 72.530],
+  ["M9", 192.280, 56.530],
+  ["M9", 192.280, 64.530],
+  ["M9", 192.280, 72.530],
+  ["M9", 206.680, 106.530],
+  ["M9", 206.680, 114.530],
+  ["M9", 206.680, 122.530],
   ["M9", 199.480, 106.530],
   ["M9", 199.480, 114.530],
   ["M9", 199.480, 122.530],
-  ["M9", 253.480, 6.530],
-  ["M9", 253.480, 14.530],
-  ["M9", 253.480, 22.530],
+  ["M9", 192.280, 106.530],
+  ["M9", 192.280, 114.530],
+  ["M9", 192.280, 122.530],
+  ["M9", 257.080, 6.530],
+  ["M9", 257.080, 14.530],
+  ["M9", 257.080, 22.530],
+  ["M9", 249.880, 6.530],
+  ["M9", 249.880, 14.530],
+  ["M9", 249.880, 22.530],
   ["M9", 242.680, 6.530],
   ["M9", 242.680, 14.530],
   ["M9", 242.680, 22.530],
-  ["M9", 253.480, 56.530],
-  ["M9", 253.480, 64.530],
-  ["M9", 253.480, 72.530],
+  ["M9", 257.080, 56.530],
+  ["M9", 257.080, 64.530],
+  ["M9", 257.080, 72.530],
+  ["M9", 249.880, 56.530],
+  ["M9", 249.880, 64.530],
+  ["M9", 249.880, 72.530],
   ["M9", 242.680, 56.530],
   ["M9", 242.680, 64.530],
   ["M9", 242.680, 72.530],
-  ["M9", 253.480, 106.530],
-  ["M9", 253.480, 114.530],
-  ["M9", 253.480, 122.530],
+  ["M9", 257.080, 106.530],
+  ["M9", 257.080, 114.530],
+  ["M9", 257.080, 122.530],
+  ["M9", 249.880, 106.530],
+  ["M9", 249.880, 114.530],
+  ["M9", 249.880, 122.530],
   ["M9", 242.680, 106.530],
   ["M9", 242.680, 114.530],
   ["M9", 242.680, 122.530],
   ["M9", 307.480, 6.530],
   ["M9", 307.480, 14.530],
   ["M9", 307.480, 22.530],
-  ["M9", 296.680, 6.530],
-  ["M9", 296.680, 14.530],
-  ["M9", 296.680, 22.530],
+  ["M9", 300.280, 6.530],
+  ["M9", 300.280, 14.530],
+  ["M9", 300.280, 22.530],
+  ["M9", 293.080, 6.530],
+  ["M9", 293.080, 14.530],
+  ["M9", 293.080, 22.530],
   ["M9", 307.480, 56.530],
   ["M9", 307.480, 64.530],
   ["M9", 307.480, 72.530],
-  ["M9", 296.680, 56.530],
-  ["M9", 296.680, 64.530],
-  ["M9", 296.680, 72.530],
+  ["M9", 300.280, 56.530],
+  ["M9", 300.280, 64.530],
+  ["M9", 300.280, 72.530],
+  ["M9", 293.080, 56.530],
+  ["M9", 293.080, 64.530],
+  ["M9", 293.080, 72.530],
   ["M9", 307.480, 106.530],
   ["M9", 307.480, 114.530],
   ["M9", 307.480, 122.530],
-  ["M9", 296.680, 106.530],
-  ["M9", 296.680, 114.530],
-  ["M9", 296.680, 122.530],
+  ["M9", 300.280, 106.530],
+  ["M9", 300.280, 114.530],
+  ["M9", 300.280, 122.530],
+  ["M9", 293.080, 106.530],
+  ["M9", 293.080, 114.530],
+  ["M9", 293.080, 122.530],
+  ["M9", 357.880, 6.530],
+  ["M9", 357.880, 14.530],
+  ["M9", 357.880, 22.530],
   ["M9", 350.680, 6.530],
   ["M9", 350.680, 14.530],
   ["M9", 350.680, 22.530],
+  ["M9", 343.480, 6.530],
+  ["M9", 343.480, 14.530],
+  ["M9", 343.480, 22.530],
+  ["M9", 357.880, 56.530],
+  ["M9", 357.880, 64.530],
+  ["M9", 357.880, 72.530],
   ["M9", 350.680, 56.530],
   ["M9", 350.680, 64.530],
   ["M9", 350.680, 72.530],
+  ["M9", 343.480, 56.530],
+  ["M9", 343.480, 64.530],
+  ["M9", 343.480, 72.530],
+  ["M9", 357.880, 106.530],
+  ["M9", 357.880, 114.530],
+  ["M9", 357.880, 122.530],
   ["M9", 350.680, 106.530],
   ["M9", 350.680, 114.530],
   ["M9", 350.680, 122.530],
-  ["M9", 404.680, 6.530],
-  ["M9", 404.680, 14.530],
-  ["M9", 404.680, 22.530],
+  ["M9", 343.480, 106.530],
+  ["M9", 343.480, 114.530],
+  ["M9", 343.480, 122.530],
+  ["M9", 408.280, 6.530],
+  ["M9", 408.280, 14.530],
+  ["M9", 408.280, 22.530],
+  ["M9", 401.080, 6.530],
+  ["M9", 401.080, 14.530],
+  ["M9", 401.080, 22.530],
   ["M9", 393.880, 6.530],
   ["M9", 393.880, 14.530],
   ["M9", 393.880, 22.530],
-  ["M9", 404.680, 56.530],
-  ["M9", 404.680, 64.530],
-  ["M9", 404.680, 72.530],
+  ["M9", 408.280, 56.530],
+  ["M9", 408.280, 64.530],
+  ["M9", 408.280, 72.530],
+  ["M9", 401.080, 56.530],
+  ["M9", 401.080, 64.530],
+  ["M9", 401.080, 72.530],
   ["M9", 393.880, 56.530],
   ["M9", 393.880, 64.530],
   ["M9", 393.880, 72.530],
-  ["M9", 404.680, 106.530],
-  ["M9", 404.680, 114.530],
-  ["M9", 404.680, 122.530],
+  ["M9", 408.280, 106.530],
+  ["M9", 408.280, 114.530],
+  ["M9", 408.280, 122.530],
+  ["M9", 401.080, 106.530],
+  ["M9", 401.080, 114.530],
+  ["M9", 401.080, 122.530],
   ["M9", 393.880, 106.530],
   ["M9", 393.880, 114.530],
   ["M9", 393.880, 122.530],
   ["M9", 458.680, 6.530],
   ["M9", 458.680, 14.530],
   ["M9", 458.680, 22.530],
-  ["M9", 447.880, 6.530],
-  ["M9", 447.880, 14.530],
-  ["M9", 447.880, 22.530],
+  ["M9", 451.480, 6.530],
+  ["M9", 451.480, 14.530],
+  ["M9", 451.480, 22.530],
+  ["M9", 444.280, 6.530],
+  ["M9", 444.280, 14.530],
+  ["M9", 444.280, 22.530],
   ["M9", 458.680, 56.530],
   ["M9", 458.680, 64.530],
   ["M9", 458.680, 72.530],
-  ["M9", 447.880, 56.530],
-  ["M9", 447.880, 64.530],
-  ["M9", 447.880, 72.530],
+  ["M9", 451.480, 56.530],
+  ["M9", 451.480, 64.530],
+  ["M9", 451.480, 72.530],
+  ["M9", 444.280, 56.530],
+  ["M9", 444.280, 64.530],
+  ["M9", 444.280, 72.530],
   ["M9", 458.680, 106.530],
   ["M9", 458.680, 114.530],
   ["M9", 458.680, 122.530],
-  ["M9", 447.880, 106.530],
-  ["M9", 447.880, 114.530],
-  ["M9", 447.880, 122.530],
+  ["M9", 451.480, 106.530],
+  ["M9", 451.480, 114.530],
+  ["M9", 451.480, 122.530],
+  ["M9", 444.280, 106.530],
+  ["M9", 444.280, 114.530],
+  ["M9", 444.280, 122.530],
+  ["M9", 509.080, 6.530],
+  ["M9", 509.080, 14.530],
+  ["M9", 509.080, 22.530],
   ["M9", 501.880, 6.530],
   ["M9", 501.880, 14.530],
   ["M9", 501.880, 22.530],
-  ["M9", 491.080, 6.530],
-  ["M9", 491.080, 14.530],
-  ["M9", 491.080, 22.530],
+  ["M9", 494.680, 6.530],
+  ["M9", 494.680, 14.530],
+  ["M9", 494.680, 22.530],
+  ["M9", 509.080, 56.530],
+  ["M9", 509.080, 64.530],
+  ["M9", 509.080, 72.530],
   ["M9", 501.880, 56.530],
   ["M9", 501.880, 64.530],
   ["M9", 501.880, 72.530],
-  ["M9", 491.080, 56.530],
-  ["M9", 491.080, 64.530],
-  ["M9", 491.080, 72.530],
+  ["M9", 494.680, 56.530],
+  ["M9", 494.680, 64.530],
+  ["M9", 494.680, 72.530],
+  ["M9", 509.080, 106.530],
+  ["M9", 509.080, 114.530],
+  ["M9", 509.080, 122.530],
   ["M9", 501.880, 106.530],
   ["M9", 501.880, 114.530],
   ["M9", 501.880, 122.530],
-  ["M9", 491.080, 106.530],
-  ["M9", 491.080, 114.530],
-  ["M9", 491.080, 122.530],
-  ["M9", 555.880, 6.530],
-  ["M9", 555.880, 14.530],
-  ["M9", 555.880, 22.530],
+  ["M9", 494.680, 106.530],
+  ["M9", 494.680, 114.530],
+  ["M9", 494.680, 122.530],
+  ["M9", 559.480, 6.530],
+  ["M9", 559.480, 14.530],
+  ["M9", 559.480, 22.530],
+  ["M9", 552.280, 6.530],
+  ["M9", 552.280, 14.530],
+  ["M9", 552.280, 22.530],
   ["M9", 545.080, 6.530],
   ["M9", 545.080, 14.530],
   ["M9", 545.080, 22.530],
-  ["M9", 555.880, 56.530],
-  ["M9", 555.880, 64.530],
-  ["M9", 555.880, 72.530],
+  ["M9", 559.480, 56.530],
+  ["M9", 559.480, 64.530],
+  ["M9", 559.480, 72.530],
+  ["M9", 552.280, 56.530],
+  ["M9", 552.280, 64.530],
+  ["M9", 552.280, 72.530],
   ["M9", 545.080, 56.530],
   ["M9", 545.080, 64.530],
   ["M9", 545.080, 72.530],
-  ["M9", 555.880, 106.530],
-  ["M9", 555.880, 114.530],
-  ["M9", 555.880, 122.530],
+  ["M9", 559.480, 106.530],
+  ["M9", 559.480, 114.530],
+  ["M9", 559.480, 122.530],
+  ["M9", 552.280, 106.530],
+  ["M9", 552.280, 114.530],
+  ["M9", 552.280, 122.530],
   ["M9", 545.080, 106.530],
   ["M9", 545.080, 114.530],
   ["M9", 545.080, 122.530],
   ["M9", 609.880, 6.530],
   ["M9", 609.880, 14.530],
   ["M9", 609.880, 22.530],
-  ["M9", 599.080, 6.530],
-  ["M9", 599.080, 14.530],
-  ["M9", 599.080, 22.530],
+  ["M9", 602.680, 6.530],
+  ["M9", 602.680, 14.530],
+  ["M9", 602.680, 22.530],
+  ["M9", 595.480, 6.530],
+  ["M9", 595.480, 14.530],
+  ["M9", 595.480, 22.530],
   ["M9", 609.880, 56.530],
   ["M9", 609.880, 64.530],
   ["M9", 609.880, 72.530],
-  ["M9", 599.080, 56.530],
-  ["M9", 599.080, 64.530],
-  ["M9", 599.080, 72.530],
+  ["M9", 602.680, 56.530],
+  ["M9", 602.680, 64.530],
+  ["M9", 602.680, 72.530],
+  ["M9", 595.480, 56.530],
+  ["M9", 595.480, 64.530],
+  ["M9", 595.480, 72.530],
   ["M9", 609.880, 106.530],
   ["M9", 609.880, 114.530],
   ["M9", 609.880, 122.530],
-  ["M9", 599.080, 106.530],
-  ["M9", 599.080, 114.530],
-  ["M9", 599.080, 122.530],
+  ["M9", 602.680, 106.530],
+  ["M9", 602.680, 114.530],
+  ["M9", 602.680, 122.530],
+  ["M9", 595.480, 106.530],
+  ["M9", 595.480, 114.530],
+  ["M9", 595.480, 122.530],
   ["M9", 653.080, 6.530],
   ["M9", 653.080, 14.530],
   ["M9", 653.080, 22.530],
-  ["M9", 642.280, 6.530],
-  ["M9", 642.280, 14.530],
-  ["M9", 642.280, 22.530],
+  ["M9", 645.880, 6.530],
+  ["M9", 645.880, 14.530],
+  ["M9", 645.880, 22.530],
   ["M9", 653.080, 56.530],
   ["M9", 653.080, 64.530],
   ["M9", 653.080, 72.530],
-  ["M9", 642.280, 56.530],
-  ["M9", 642.280, 64.530],
-  ["M9", 642.280, 72.530],
+  ["M9", 645.880, 56.530],
+  ["M9", 645.880, 64.530],
+  ["M9", 645.880, 72.530],
   ["M9", 653.080, 106.530],
   ["M9", 653.080, 114.530],
   ["M9", 653.080, 122.530],
-  ["M9", 642.280, 106.530],
-  ["M9", 642.280, 114.530],
-  ["M9", 642.280, 122.530],
-  ["M9", 707.080, 6.530],
-  ["M9", 707.080, 14.530],
-  ["M9", 707.080, 22.530],
+  ["M9", 645.880, 106.530],
+  ["M9", 645.880, 114.530],
+  ["M9", 645.880, 122.530],
+  ["M9", 703.480, 6.530],
+  ["M9", 703.480, 14.530],
+  ["M9", 703.480, 22.530],
   ["M9", 696.280, 6.530],
   ["M9", 696.280, 14.530],
   ["M9", 696.280, 22.530],
-  ["M9", 707.080, 56.530],
-  ["M9", 707.080, 64.530],
-  ["M9", 707.080, 72.530],
+  ["M9", 703.480, 56.530],
+  ["M9", 703.480, 64.530],
+  ["M9", 703.480, 72.530],
   ["M9", 696.280, 56.530],
   ["M9", 696.280, 64.530],
   ["M9", 696.280, 72.530],
-  ["M9", 707.080, 106.530],
-  ["M9", 707.080, 114.530],
-  ["M9", 707.080, 122.530],
+  ["M9", 703.480, 106.530],
+  ["M9", 703.480, 114.530],
+  ["M9", 703.480, 122.530],
   ["M9", 696.280, 106.530],
   ["M9", 696.280, 114.530],
   ["M9", 696.280, 122.530],
-  ["M9", 750.280, 6.530],
-  ["M9", 750.280, 14.530],
-  ["M9", 750.280, 22.530],
-  ["M9", 750.280, 56.530],
-  ["M9", 750.280, 64.530],
-  ["M9", 750.280, 72.530],
-  ["M9", 750.280, 106.530],
-  ["M9", 750.280, 114.530],
-  ["M9", 750.280, 122.530],
+  ["M9", 753.880, 6.530],
+  ["M9", 753.880, 14.530],
+  ["M9", 753.880, 22.530],
+  ["M9", 746.680, 6.530],
+  ["M9", 746.680, 14.530],
+  ["M9", 746.680, 22.530],
+  ["M9", 753.880, 56.530],
+  ["M9", 753.880, 64.530],
+  ["M9", 753.880, 72.530],
+  ["M9", 746.680, 56.530],
+  ["M9", 746.680, 64.530],
+  ["M9", 746.680, 72.530],
+  ["M9", 753.880, 106.530],
+  ["M9", 753.880, 114.530],
+  ["M9", 753.880, 122.530],
+  ["M9", 746.680, 106.530],
+  ["M9", 746.680, 114.530],
+  ["M9", 746.680, 122.530],
 ]
 
 # HARDENED PARTITION

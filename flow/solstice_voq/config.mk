@@ -72,10 +72,11 @@ export POST_DETAIL_PLACE_TCL = $(TOP_FLOW)/save_detail_place.tcl
 export PRE_REPAIR_TIMING_POST_PLACE_TCL  = $(TOP_FLOW)/scan_enable.tcl
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(TOP_FLOW)/save_place_repair.tcl
 
-# SCAN
+# SCAN AND PORT BUFFERS
 # The partitions' chains are joined through the top's flops after global
-# placement, from the chain order that the partition flow wrote.
-export POST_GLOBAL_PLACE_TCL     = $(TOP_FLOW)/scan_stitch.tcl
+# placement, from the chain order that the partition flow wrote, and the port
+# buffers are held from then on.
+export POST_GLOBAL_PLACE_TCL     = $(TOP_FLOW)/global_place.tcl
 export TOP_PARTITION_SCAN_CHAINS = $(PROJECT_DIR)/build/voq_port/orfs/results/asap7/voq_port/base/scan_chains.txt
 
 # CLOCK TREE

@@ -6,7 +6,7 @@ SOLSTICE_VOQ_REPORTS := $(SOLSTICE_VOQ_ORFS)/reports/asap7/solstice_voq/base
 # FLOORPLAN AND PLACEMENT
 SOLSTICE_VOQ_FLOORPLAN_FILES := $(addprefix flow/solstice_voq/,config.mk floorplan.tcl scan_swap.tcl pins.tcl \
 	pdn.tcl save_floorplan.tcl)
-SOLSTICE_VOQ_PLACE_FILES := $(addprefix flow/solstice_voq/,scan_stitch.tcl long_wires.tcl save_detail_place.tcl \
+SOLSTICE_VOQ_PLACE_FILES := $(addprefix flow/solstice_voq/,global_place.tcl scan_stitch.tcl port_buffers.tcl long_wires.tcl save_detail_place.tcl \
 	save_place_repair.tcl placed_timing.tcl)
 
 # The partitions are read as their hand-off abstract and timing models. The
