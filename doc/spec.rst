@@ -1020,7 +1020,7 @@ one hardened block, so each figure is taken at the farthest partition
 
 * ``port_*`` and ``xbar_*``: the top's budget plus the top's wire and buffer
   delay from its pin to the partition pin. The pins face each other across the
-  spine or the 1.5 um margin, so this is one port buffer (about 30 ps) and at
+  spine or the south band, so this is one port buffer (about 30 ps) and at
   most 14 um of wire (about 10 ps).
 * Inputs from the top's registers (``bl_level``, ``map_*``, the configuration
   request and ``rst_n``): the clock-to-output of the top register (about
@@ -1030,6 +1030,14 @@ one hardened block, so each figure is taken at the farthest partition
 * The spine wire is about 255 ps from C to the farthest partition pin (about
   390 um) and about 520 ps from E to the west pins of ``u_port0`` (about
   800 um).
+* The inputs of the port parsers also carry the top's clock variation. The
+  top's budgets count from its reference register, which flat timing of the
+  routed top found 90 ps later, measured from a partition's clock pin, than
+  the partition's own mean arrival. Most of it is the 5% on-chip variation
+  over the separate trunk and branches. Without it, ``port_valid`` into the
+  intake's space count missed by 26.5 ps in flat timing while the partition
+  alone met it by 62 ps. The other port paths met in flat timing with their
+  sums as they stand.
 
 .. list-table::
    :header-rows: 1
@@ -1040,8 +1048,8 @@ one hardened block, so each figure is taken at the farthest partition
      - Budget
    * - ``port_valid``, ``port_desc``
      - input
-     - 400 + 40
-     - 440 ps
+     - 400 + 40 + 90
+     - 530 ps
    * - ``port_ready``, ``port_throttle``
      - output
      - 400 + 40

@@ -66,7 +66,12 @@ proc port_budget {reference pattern input_delay output_delay} {
 }
 
 # North middle: port parser
-port_budget $outside port_* 440 440
+# The inputs carry 90 ps more than the top's budget and wire. Flat timing of
+# the routed top found the top's reference register 90 ps later, against a
+# partition's clock pin, than the partition's own mean, from on-chip variation
+# over the separate trunk and branches, and port_valid into the intake's
+# space count missed by 26.5 ps there.
+port_budget $outside port_* 530 440
 
 # South middle: crossbar
 port_budget $outside xbar_* 530 530
