@@ -74,9 +74,11 @@ Power
 -----
 
 The block has one supply pair, VDD and VSS. Its static IR drop is analysed with
-the sources on M9 at VDD and VSS bumps, each rail on a 50 um grid over the die.
-The chip's bump plan must give at least this, or the block's IR run has to be
-repeated with the chip's real sources. The bumps are taken as
+the sources on M9 at VDD and VSS bumps, each rail on a 50 um grid over the die
+(VDD columns from x = 25 um, VSS columns from x = 50 um, three rows 50 um
+apart about the die's middle). Each bump is taken as a 20 um pad that contacts
+every M9 strap of its rail below it. The chip's bump plan must give at least
+this, or the block's IR run has to be repeated with the chip's real sources. The bumps are taken as
 ideal sources, so the chip's drop up to the bumps is not part of the block's
 3% per rail. The estimated power at full traffic is in the specification's
 Power.

@@ -33,6 +33,9 @@ estimate_parasitics -placement
 write_timing_summary $report "BEFORE REPAIR"
 
 # REPAIR
+if {[info exists ::env(TOP_REPAIR_SETTINGS)]} {
+  source $::env(TOP_REPAIR_SETTINGS)
+}
 repair_timing_helper
 detailed_placement
 check_placement -verbose

@@ -7,3 +7,9 @@ set ::clock_tree_built 1
 read_sdc $::env(PORT_CONSTRAINTS)
 source [file join [file dirname [info script]] scan_enable.tcl]
 set_propagated_clock [all_clocks]
+
+# REPAIR SETTINGS
+# The layout tool's own settings for the repair, where the build gives any.
+if {[info exists ::env(TOP_REPAIR_SETTINGS)]} {
+  source $::env(TOP_REPAIR_SETTINGS)
+}

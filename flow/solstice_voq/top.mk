@@ -17,7 +17,7 @@ $(BUILD)/solstice_voq/floorplan.inputs: $(TOP_NETLIST) $(TOP_SDC) $(SOLSTICE_VOQ
 
 # The top's chains take in the partition's chain order.
 $(BUILD)/solstice_voq/place.inputs: $(SOLSTICE_VOQ_RESULTS)/2_floorplan.def $(SOLSTICE_VOQ_PLACE_FILES) \
-		$(VOQ_PORT_RESULTS)/scan_chains.txt
+		$(VOQ_PORT_RESULTS)/scan_chains.txt tools/top_backend.mk
 	$(content_stamp)
 
 ORFS_SOLSTICE_VOQ = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -66,9 +66,9 @@ $(SOLSTICE_VOQ_RESULTS)/3_5_place_dp.def $(SOLSTICE_VOQ_RESULTS)/3_6_place_repai
 # settings, and restarts from the saved database of that stage. The timing
 # summary is the partition flow's.
 SOLSTICE_VOQ_SUMMARY      := flow/voq_port/timing_summary.tcl
-SOLSTICE_VOQ_CTS_FILES    := $(addprefix flow/solstice_voq/,clock_tree.tcl clock_repair.tcl clock_balance.tcl \
+SOLSTICE_VOQ_CTS_FILES    := tools/top_repair.tcl $(addprefix flow/solstice_voq/,clock_tree.tcl clock_repair.tcl clock_balance.tcl \
 	scan_enable.tcl) $(SOLSTICE_VOQ_SUMMARY)
-SOLSTICE_VOQ_GRT_FILES    := $(addprefix flow/solstice_voq/,global_route.tcl save_global_route.tcl \
+SOLSTICE_VOQ_GRT_FILES    := tools/top_repair.tcl $(addprefix flow/solstice_voq/,global_route.tcl save_global_route.tcl \
 	scan_enable.tcl) $(SOLSTICE_VOQ_SUMMARY)
 SOLSTICE_VOQ_ROUTE_FILES  := $(addprefix flow/solstice_voq/,save_detail_route.tcl save_fill.tcl)
 SOLSTICE_VOQ_FINAL_FILES  := $(addprefix flow/solstice_voq/,supply_layers.tcl final_timing.tcl) \
@@ -79,15 +79,15 @@ $(BUILD)/solstice_voq/cts.inputs: $(SOLSTICE_VOQ_RESULTS)/3_6_place_repair_timin
 	$(content_stamp)
 
 $(BUILD)/solstice_voq/grt.inputs: $(SOLSTICE_VOQ_RESULTS)/4_cts.def $(SOLSTICE_VOQ_GRT_FILES) \
-		flow/solstice_voq/config.mk $(KIT_STAMP)
+		flow/solstice_voq/config.mk tools/top_backend.mk $(KIT_STAMP)
 	$(content_stamp)
 
 $(BUILD)/solstice_voq/route.inputs: $(SOLSTICE_VOQ_RESULTS)/5_1_grt.def $(SOLSTICE_VOQ_ROUTE_FILES) \
-		flow/solstice_voq/config.mk $(KIT_STAMP)
+		flow/solstice_voq/config.mk tools/top_backend.mk $(KIT_STAMP)
 	$(content_stamp)
 
 $(BUILD)/solstice_voq/final.inputs: $(SOLSTICE_VOQ_RESULTS)/5_3_fillcell.def $(SOLSTICE_VOQ_FINAL_FILES) \
-		flow/solstice_voq/config.mk $(KIT_STAMP)
+		flow/solstice_voq/config.mk tools/top_backend.mk $(KIT_STAMP)
 	$(content_stamp)
 
 .PHONY: cts-solstice_voq grt-solstice_voq route-solstice_voq final-solstice_voq gds-solstice_voq
@@ -124,7 +124,7 @@ $(SOLSTICE_VOQ_RESULTS)/6_final.gds: $(SOLSTICE_VOQ_RESULTS)/6_final.def $(VOQ_P
 # SIGN-OFF RUN
 .PHONY: signoff-solstice_voq
 signoff-solstice_voq: $(SOLSTICE_VOQ_RESULTS)/6_final.gds
-	$(SIGNOFF) run signoff/solstice_voq.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/solstice_voq
+	$(SIGNOFF) run signoff/solstice_voq.toml -j $(SIGNOFF_JOBS) --record --out $(BUILD)/signoff/solstice_voq
 
 # PICTURES
 .PHONY: image-solstice_voq image-solstice_voq-routed
