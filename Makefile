@@ -168,10 +168,10 @@ doc/images/voq_port_routed.png: $(VOQ_PORT_RESULTS)/6_final.def flow/voq_port/ro
 
 # SIGN-OFF RUN
 # The whole run of the partition, both modes and every check, on what the
-# flow has built.
+# flow has built. Its main figures are recorded in runs/signoff.csv.
 .PHONY: signoff-voq_port
 signoff-voq_port: $(VOQ_PORT_RESULTS)/6_final.gds
-	$(SIGNOFF) run signoff/voq_port.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/voq_port
+	$(SIGNOFF) run signoff/voq_port.toml -j $(SIGNOFF_JOBS) --record --out $(BUILD)/signoff/voq_port
 
 .PHONY: clean
 clean:

@@ -19,23 +19,28 @@ SIGNOFF_LEVELS := voq_port solstice_voq
 .PHONY: $(addprefix signoff-bench-,$(SIGNOFF_LEVELS)) signoff-early-voq_port signoff-early-solstice_voq
 
 $(addprefix signoff-bench-,$(SIGNOFF_LEVELS)): signoff-bench-%:
-	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$*.bench
+	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$*.bench
 
 signoff-early-voq_port:
-	$(SIGNOFF) run signoff/voq_port.toml --early $(VOQ_PORT_PLACED_DEF) -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/voq_port.toml --early $(VOQ_PORT_PLACED_DEF) -j $(SIGNOFF_JOBS) \
+		--out $(BUILD)/signoff/voq_port.early
 
 signoff-early-solstice_voq:
-	$(SIGNOFF) run signoff/solstice_voq.toml --early $(TOP_NETLIST) -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/solstice_voq.toml --early $(TOP_NETLIST) -j $(SIGNOFF_JOBS) \
+		--out $(BUILD)/signoff/solstice_voq.early
 
 # PROJECT CHECKS
 # A miss stands open while signoff/pending lists the check's key.
-.PHONY: check-withdrawn check-slvt-voq_port check-placed-voq_port check-channels
+.PHONY: check-withdrawn check-slvt-voq_port check-slvt-solstice_voq check-placed-voq_port check-channels
 
 check-withdrawn:
 	checks/own_check.sh withdrawn_macro -- $(CHECK_PYTHON) checks/withdrawn_macro.py $(BUILD)/
 
 check-slvt-voq_port:
 	checks/own_check.sh slvt_share_voq_port -- $(CHECK_PYTHON) checks/slvt_share.py $(VOQ_PORT_PLACED_DEF)
+
+check-slvt-solstice_voq:
+	checks/own_check.sh slvt_share_solstice_voq -- $(CHECK_PYTHON) checks/slvt_share.py $(TOP_RESULTS)/6_final.def
 
 check-placed-voq_port:
 	checks/own_check.sh placed_design_voq_port -- $(CHECK_PYTHON) checks/placed_design.py --level voq_port \
@@ -110,7 +115,8 @@ ci:
 # Both levels from a clean checkout to GDS, the sign-off command on each, then
 # the project's own checks on what they built.
 SIGNOFF_STEPS := signoff-voq_port signoff-solstice_voq \
-                 check-withdrawn check-slvt-voq_port check-placed-voq_port check-channels check-bump-sources \
+                 check-withdrawn check-slvt-voq_port check-slvt-solstice_voq check-placed-voq_port check-channels \
+                 check-bump-sources \
                  check-scan-shift-voq_port check-scan-shift-solstice_voq \
                  check-reset-xstate-voq_port check-reset-xstate-solstice_voq check-reset-xstate-voq_port-netlist \
                  check-flat-timing check-ir-sum
