@@ -1,16 +1,16 @@
 name,figure,value
 voq_port,bench_cycles,4739
 voq_port,bench_desc_per_kcycle,1000
-voq_port,bench_msg_per_kcycle,985
-voq_port,cell_area_um2,2390.11
+voq_port,bench_msg_per_kcycle,967
+voq_port,cell_area_um2,2400.98
 voq_port,core_area_um2,6635.42
 voq_port,die_area_um2,9792.16
 voq_port,excepted_endpoints,0
 voq_port,exceptions,2
-voq_port,hold_slack_ns,0.008417
+voq_port,hold_slack_ns,0.013143
 voq_port,period_ns,1
-voq_port,power_mw,29.2266
-voq_port,setup_slack_ns,0.052451
-voq_port,synth_cells,13845
+voq_port,power_mw,29.3398
+voq_port,setup_slack_ns,0.045639
+voq_port,synth_cells,13789
 voq_port,timed_endpoints,13416
-voq_port,wire_length_um,117689
+voq_port,wire_length_um,116750
