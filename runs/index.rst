@@ -119,3 +119,53 @@ is an estimate. Area is cell area without macros.
      - 0
      -
      - ``solstice_voq_second_pass.rst``
+   * - third pass, rebuilt as committed
+     - voq_port
+     - GDS, whole sign-off, SIGNOFF PASS
+     - +52.5
+     - 0
+     - +8.4
+     - 0
+     - 0
+     - 2,390
+     - ``solstice_voq_third_pass.rst``
+   * - third pass, build 3 (south band, port buffers)
+     - solstice_voq
+     - GDS, whole sign-off (stopped before drc)
+     - -0.3 (flow)
+     - -0.0003 (flow)
+     - +10.0 (flow)
+     -
+     - 0
+     -
+     - ``solstice_voq_third_pass.rst``
+   * - third pass, build 4 (grid of the band, port buffers held)
+     - solstice_voq
+     - GDS, whole sign-off, all but record passed
+     - +2.0
+     - 0
+     - +9.8 (FF)
+     -
+     - 0
+     - 6,003
+     - ``solstice_voq_third_pass.rst``
+   * - third pass, port_* inputs at 530 ps
+     - voq_port
+     - GDS, whole sign-off, SIGNOFF PASS
+     - +45.6
+     - 0
+     - +13.1
+     - 0
+     - 0
+     - 2,401
+     - ``solstice_voq_third_pass.rst``
+   * - third pass, build 7 (repairs may spend area)
+     - solstice_voq
+     - GDS, whole sign-off, all but one port skew passed
+     - +17.6
+     - 0
+     - +9.3 (FF)
+     - 0
+     - 0
+     - 6,050
+     - ``solstice_voq_third_pass.rst``
