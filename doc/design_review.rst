@@ -238,11 +238,12 @@ faults were shown, none of high severity.
    * - The power plan counted fewer macro accesses and fewer top registers
        than the design has.
      - low
-     - The partition's power was measured at sign-off (29.2 mW with the
-       workload's activity, macros' added power included). The top's is not
-       measured yet.
-     - partition sign-off, power and IR
-     - open for the top
+     - Both levels' power was measured at sign-off with the workload's
+       activity, macros' added power included: 29.3 mW a partition and
+       243.2 mW for the whole block, 8.5 mW of it the top's own cells. The
+       drops over the bump plan add to 2.46% (VDD) and 2.40% (VSS).
+     - sign-off of each level, power and IR; ``make check-ir-sum``
+     - measured
    * - The floorplan placed the top registers in E and the spine count
        placed them in C.
      - low
