@@ -261,11 +261,22 @@ The drops of the two levels add to 2.46% on VDD and 2.40% on VSS
 (partition 0.82% and 0.84%, top 1.65% and 1.56%), so the split of 1.0% and
 2.0% holds.
 
+Seven mutants of the top's draw survived the top bench in that run (numbers
+2, 5, 91, 92, 97, 99 and 104), with the bars met at 28 of 30 and 15 of 20.
+The directed case ``partitions`` and an entry of map word 15 in case
+``ages`` now make each of 2, 5, 92, 97, 99 and 104 fail the cases run, each
+checked on its mutated model. Mutant 91 loads a head pointer wrongly only in
+the first of at least two reset cycles and cannot show at the ports. The
+mutant check itself was not run again after these tests.
+
 Open
 ----
 
 - The port skew of one candidate-table register, above.
 - The 4,498 hold buffers of the top, many of them on port inputs, cost area
-  and power. They appear to follow from the same clock offset as the port skew: the
-  top's mean arrival, which the port budgets count from, stands later than
-  the registers that take the inputs.
+  and power. They appear to follow from the same clock offset as the port
+  skew: the top's mean arrival, which the port budgets count from, stands
+  later than the registers that take the inputs.
+- Sign-off builds the bench without Verilator's ``--assert``, so the
+  assertions in the partition's RTL (pending counts, free slots, VOQ manager)
+  are not checked in its bench and mutant runs.
