@@ -219,7 +219,7 @@ faults were shown, none of high severity.
        the plan named.
      - medium
      - No change. The path is a clock-gating check that sign-off times.
-     - partition sign-off, setup and gating slack (+52.5 ps at SS)
+     - partition sign-off, setup and gating slack (+45.6 ps at SS in the last run)
      - no fault at sign-off
    * - A stream of messages to one map bank loses up to 64 cycles an epoch to
        the sweep, so the top then applies fewer than one message per cycle.
