@@ -267,7 +267,8 @@ The directed case ``partitions`` and an entry of map word 15 in case
 ``ages`` now make each of 2, 5, 92, 97, 99 and 104 fail the cases run, each
 checked on its mutated model. Mutant 91 loads a head pointer wrongly only in
 the first of at least two reset cycles and cannot show at the ports. The
-mutant check itself was not run again after these tests.
+mutant check of ``make ci`` on a clean clone of commit c3dff46 then caught 30
+of 30 and 19 of 20, with 91 the only survivor.
 
 Open
 ----
