@@ -95,7 +95,7 @@ check-bad-inputs:
 	checks/expect_failure.sh "does not hold the bump plan" -- \
 		$(CHECK_PYTHON) flow/solstice_voq/bump_sources.py $(BAD_CASES)/checks_bump_sources/floorplan.def \
 		--rows 1 $(BUMP_OFFSETS) --check $(BAD_CASES)/checks_bump_sources/stale.toml
-	checks/expect_failure.sh "No such file" -- \
+	checks/expect_failure.sh "cannot read" -- \
 		$(CHECK_PYTHON) flow/solstice_voq/bump_sources.py $(BAD_CASES)/checks_missing/floorplan.def \
 		$(BUMP_OFFSETS) --check signoff/solstice_voq.toml
 

@@ -7,8 +7,8 @@ set block [ord::get_db_block]
 
 # CONSTRAINTS
 # The level above drives the clock port with its own tree, so the
-# set_driving_cell lines are left out. Kept in, the clock port's driver would be counted into
-# every arc of the model (about 25 ps).
+# set_driving_cell lines are left out. Kept in, the clock port's driver would
+# be counted into every arc of the model (about 25 ps).
 set sdc_in [open $::env(VIEW_SDC)]
 set sdc_text [string map [list "\\\n" " "] [read $sdc_in]]
 close $sdc_in

@@ -12,7 +12,11 @@ def read_straps(path, layer):
     die = None
     net = None
     in_special = False
-    with open(path) as design:
+    try:
+        design = open(path)
+    except OSError as error:
+        sys.exit(f"FAIL cannot read {path}: {error.strerror}")
+    with design:
         for line in design:
             if line.startswith("UNITS DISTANCE MICRONS"):
                 units = int(line.split()[3])
@@ -61,7 +65,7 @@ def main():
     contacts = [-half * 0.8, 0.0, half * 0.8]
 
     lines.append(f"# Written by flow/solstice_voq/bump_sources.py from the floorplan: bumps on a "
-          f"{args.pitch:g} um grid per rail, each a {args.pad:g} um pad over the {args.layer} straps below it")
+                 f"{args.pitch:g} um grid per rail, each a {args.pad:g} um pad over the {args.layer} straps below it")
     for item in args.offset:
         net, first = item.split("=")
         if net not in straps:
@@ -86,9 +90,13 @@ def main():
 
     block = "\n".join(lines) + "\n"
     if args.check:
-        with open(args.check) as configuration:
-            if block not in configuration.read():
-                sys.exit(f"FAIL {args.check} does not hold the bump plan of {args.def_file}")
+        try:
+            with open(args.check) as configuration:
+                text = configuration.read()
+        except OSError as error:
+            sys.exit(f"FAIL cannot read {args.check}: {error.strerror}")
+        if block not in text:
+            sys.exit(f"FAIL {args.check} does not hold the bump plan of {args.def_file}")
         print(f"PASS {args.check} holds the bump plan of {args.def_file}")
     else:
         sys.stdout.write(block)
