@@ -274,6 +274,11 @@ Open
 ----
 
 - The port skew of one candidate-table register, above.
+- The partition's larger ``port_*`` input budget absorbs an offset of the
+  top's clock: the top's reference register, pulled late by the candidate
+  table's gated registers, stands about 90 ps after a partition's clock pin.
+  Balancing the gated trees and the branches against the partitions on the
+  routed tree would remove the cause, and was not done.
 - The 4,498 hold buffers of the top, many of them on port inputs, cost area
   and power. They appear to follow from the same clock offset as the port
   skew: the top's mean arrival, which the port budgets count from, stands
