@@ -206,6 +206,7 @@ class Partition:
         self.pend_value = History(32)
         self.ready_next = False
         self.credit_in = {}
+        self.write_seen = {}
 
 
 class Block:
@@ -230,6 +231,7 @@ class Block:
         self.grant_plan = {}
         self.credit_plan = {}
         self.auto_xbar = [False] * PORTS
+        self.xbar_pending = []
         self.xbar_next = [0] * PORTS
         self.xbar_last = [None] * PORTS
         self.auto_return = [None] * PORTS
@@ -606,6 +608,7 @@ class Block:
         period = (data >> 8) & 0xFFFF
         for part in self.parts:
             part.age_limit.set(a + 2, a + 6, limit)
+            part.write_seen[2] = a + 7
         self.age_value.set(a + 1, data & 0x00FFFF1F)
         if period != self.tick_period:
             if not self.tick_known:
@@ -632,6 +635,8 @@ class Block:
     def write_port(self, a, index, reg, data):
         part = self.parts[index]
         c = a + 2
+        # a later read sees this write, so its window starts once the write has landed
+        part.write_seen[reg] = c + 2
         if reg == 0:
             part.enable.set(c + 2, c + 2, bool(data & 1))
             part.ready_unsure.add(c + 2)
@@ -686,7 +691,7 @@ class Block:
 
     def read_port(self, a, index, reg):
         part = self.parts[index]
-        first, last = a - 1, a + 9
+        first, last = max(a - 1, part.write_seen.get(reg, -BIG)), a + 9
         if reg == 0:
             value = part.ctrl_value.stable(first, last)
             value_mask = 1
@@ -782,6 +787,7 @@ class Block:
                     handshakes[i] = queue.popleft()[1]
 
         # crossbar
+        self.xbar_switch(k)
         grants = {}
         for part in self.parts:
             i = part.index
@@ -888,7 +894,20 @@ class Block:
         self.top_messages(k, messages, up_ready)
         self.extend_ticks(k)
 
+    def xbar_switch(self, k):
+        # A switch waits for the bus transfer queued before it, whose write
+        # reaches the counts at the end of the cycle after it completes.
+        waiting = []
+        for trans, targets, auto in self.xbar_pending:
+            if trans.get("done") is not None and k >= trans["done"] + 2:
+                for index in targets:
+                    self.auto_xbar[index] = auto
+            else:
+                waiting.append((trans, targets, auto))
+        self.xbar_pending = waiting
+
     def complete_transfer(self, trans, k):
+        trans["done"] = k
         expect = trans.get("expect")
         result = trans.get("result")
         if expect is not None:
@@ -964,10 +983,9 @@ class Block:
                 if effect == k:
                     part.credit[egress] = value
                     part.loaded[egress] = True
-            if (previous >> egress) & 1:
-                for effect, _ in part.credit_loads[egress]:
-                    if effect - 1 <= k <= effect + 1:
-                        raise CaseError("credit of partition %d egress %d returned beside its load" % (i, egress))
+            # A credit that would count at the edge of a load is replaced by it
+            replaced = any(effect == k for effect, _ in part.credit_loads[egress])
+            if (previous >> egress) & 1 and not replaced:
                 if part.loaded[egress]:
                     part.credit[egress] += 1
                     if part.credit[egress] > 63:
@@ -1137,7 +1155,7 @@ class Block:
                 for q in range(self.queues_total):
                     if part.queues[q] and part.credit[q % EGRESS] > 0:
                         return False
-        if self.combine or any(self.link_fifo) or self.up_fifo:
+        if self.combine or any(self.link_fifo) or self.up_fifo or self.xbar_pending:
             return False
         if any(due for due in self.return_due.values()):
             return False
@@ -1279,8 +1297,16 @@ class Block:
             self.credit_plan[key] = self.credit_plan.get(key, 0) | 1 << number(args[1])
         elif op == "xbar":
             targets = range(PORTS) if args[0] == "*" else [number(args[0])]
-            for index in targets:
-                self.auto_xbar[index] = args[1] == "auto"
+            if args[1] not in ("auto", "off"):
+                raise CaseError("line %d: xbar takes auto or off" % self.line)
+            # in the order of the case: after the bus commands above it
+            last = self.ahb_queue[-1] if self.ahb_queue else self.ahb_master or self.ahb_current
+            if last is not None or self.xbar_pending:
+                self.xbar_pending.append((last if last is not None else self.xbar_pending[-1][0],
+                                          list(targets), args[1] == "auto"))
+            else:
+                for index in targets:
+                    self.auto_xbar[index] = args[1] == "auto"
         elif op == "return":
             targets = range(PORTS) if args[0] == "*" else [number(args[0])]
             for index in targets:
