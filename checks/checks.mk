@@ -103,7 +103,7 @@ check-bad-inputs:
 # The partition is built through placement and proved equal to its RTL. The
 # top is checked on its synthesized netlist, because CI does not place it.
 CI_STEPS := kit signoff-bench-voq_port signoff-bench-solstice_voq check-bad-inputs check-sim-bad-inputs \
-            check-reset-xstate-voq_port check-reset-xstate-solstice_voq \
+            check-bench-assertions check-handoff-bad-inputs check-reset-xstate-voq_port check-reset-xstate-solstice_voq \
             place-voq_port eq-voq_port signoff-early-voq_port check-placed-voq_port check-slvt-voq_port \
             check-scan-shift-voq_port synth-solstice_voq signoff-early-solstice_voq check-withdrawn
 
@@ -113,13 +113,15 @@ ci:
 
 # FULL SIGN-OFF
 # Both levels from a clean checkout to GDS, the sign-off command on each, then
-# the project's own checks on what they built.
+# the project's own checks on what they built, the top's clock report and the
+# hand-off views read back.
 SIGNOFF_STEPS := signoff-voq_port signoff-solstice_voq \
                  check-withdrawn check-slvt-voq_port check-slvt-solstice_voq check-placed-voq_port check-channels \
                  check-bump-sources \
                  check-scan-shift-voq_port check-scan-shift-solstice_voq \
                  check-reset-xstate-voq_port check-reset-xstate-solstice_voq check-reset-xstate-voq_port-netlist \
-                 check-flat-timing check-ir-sum
+                 check-flat-timing check-ir-sum check-bench-assertions \
+                 report-clock-groups handoff check-handoff
 
 .PHONY: signoff
 signoff:

@@ -66,10 +66,22 @@ check-reset-xstate-voq_port-netlist: $(FLAVOUR_MODELS)
 		--source rtl/voq_pkg.sv --source $(VOQ_PORT_RESET_NETLIST) $(NETLIST_LIBRARY) \
 		--work $(SIM_CHECKS)/reset_xstate/voq_port_netlist
 
+# BENCH WITH ASSERTIONS
+# Every run of the top's bench, on RTL, with the design's own assertions, which
+# the sign-off build of the bench leaves out.
+BENCH_ASSERTIONS = $(CHECK_PYTHON) checks/bench_assertions.py --simulator '$(FOUR_STATE_SIM)'
+BENCH_SOURCES    = $(addprefix --source ,$(RTL) $(MACRO_MODELS)) --library $(SEQ_CELL_MODEL)
+
+.PHONY: check-bench-assertions
+check-bench-assertions:
+	checks/own_check.sh bench_assertions -- $(BENCH_ASSERTIONS) $(BENCH_SOURCES) \
+		--work $(SIM_CHECKS)/bench_assertions
+
 # BAD INPUTS
 # The partition's netlist case leaves the third flop of chain 2 on a tie cell.
 # The RTL case takes the reset off port_throttle, which then holds X until a
-# descriptor arrives.
+# descriptor arrives. The bench case inverts the free-slot assertion on a take,
+# which then fires at the first enqueue, and names a run that the bench lacks.
 BAD_SCAN_CASE  := $(SIM_CASES)/checks_scan_shift
 BAD_RESET_RTL  := $(SIM_CHECKS)/bad/port_path_select.sv
 BAD_RESET_SOURCES = $(addprefix --source ,$(filter-out rtl/port_path_select.sv,$(RTL)) $(BAD_RESET_RTL) \
@@ -79,8 +91,16 @@ $(BAD_RESET_RTL): rtl/port_path_select.sv $(SIM_CASES)/checks_reset_xstate/port_
 	@mkdir -p $(@D)
 	patch -s -o - rtl/port_path_select.sv $(word 2,$^) > $@
 
+BAD_ASSERTION_RTL := $(SIM_CHECKS)/bad/port_free_slots.sv
+BAD_BENCH_SOURCES = $(addprefix --source ,$(filter-out rtl/port_free_slots.sv,$(RTL)) $(BAD_ASSERTION_RTL) \
+                    $(MACRO_MODELS)) --library $(SEQ_CELL_MODEL)
+
+$(BAD_ASSERTION_RTL): rtl/port_free_slots.sv $(SIM_CASES)/checks_bench_assertions/take_assertion_inverted.patch
+	@mkdir -p $(@D)
+	patch -s -o - rtl/port_free_slots.sv $(word 2,$^) > $@
+
 .PHONY: check-sim-bad-inputs
-check-sim-bad-inputs: $(FLAVOUR_MODELS) $(BAD_RESET_RTL)
+check-sim-bad-inputs: $(FLAVOUR_MODELS) $(BAD_RESET_RTL) $(BAD_ASSERTION_RTL)
 	checks/expect_failure.sh "FAIL  chain 2 of voq_port stops after u_chain2.stage[1]" \
 		"FAIL  chain 2 emerges after 3 shifts, expected 5" -- \
 		$(SCAN_SHIFT) --level voq_port --netlist $(BAD_SCAN_CASE)/voq_port.v \
@@ -99,3 +119,10 @@ check-sim-bad-inputs: $(FLAVOUR_MODELS) $(BAD_RESET_RTL)
 	checks/expect_failure.sh "cannot read" -- \
 		$(RESET_XSTATE) --level voq_port --source $(SIM_CASES)/checks_missing/voq_port.v \
 		--work $(SIM_CHECKS)/bad/reset_missing
+	checks/expect_failure.sh "FAIL  test=latency" "a design assertion fired" -- \
+		$(BENCH_ASSERTIONS) $(BAD_BENCH_SOURCES) --run +test=latency --work $(SIM_CHECKS)/bad/bench_assertions
+	checks/expect_failure.sh "FAIL  test=none" "the bench prints BENCH FAIL" -- \
+		$(BENCH_ASSERTIONS) $(BENCH_SOURCES) --run +test=none --work $(SIM_CHECKS)/bad/bench_no_run
+	checks/expect_failure.sh "cannot read" -- \
+		$(BENCH_ASSERTIONS) --source $(SIM_CASES)/checks_missing/solstice_voq.v \
+		--work $(SIM_CHECKS)/bad/bench_missing
