@@ -144,6 +144,13 @@ FAST_CORNER_LIBS = $(subst _SS_,_FF_,$(SLOW_LIBS))
 .PHONY: abstract-voq_port
 abstract-voq_port: $(VOQ_PORT_VIEW_FILES)
 
+# Each mode's constraints at each corner, as sign-off reads them, in a folder
+# of their own, because the views rule empties the views folder.
+SIGNOFF_MODES := func shift
+VOQ_PORT_CONSTRAINTS := $(BUILD)/voq_port/constraints
+VOQ_PORT_MODE_SDCS := $(foreach mode,$(SIGNOFF_MODES),$(foreach corner,slow typical fast,\
+	$(VOQ_PORT_CONSTRAINTS)/voq_port_$(mode)_$(corner).sdc))
+
 # PICTURES
 .PHONY: image-voq_port image-voq_port-routed
 image-voq_port: doc/images/voq_port_placed.png
@@ -184,21 +191,28 @@ include flow/solstice_voq/top.mk
 include checks/flat_checks.mk
 
 # HAND-OFF
-# GDS, abstract, one Liberty model per corner, netlist, parasitics and
-# constraints of each level, gathered in one folder a level.
+# GDS with the macros' abstracts drawn in, abstract, one Liberty model per
+# corner, netlist, parasitics and each mode's constraints per corner, gathered
+# in one folder a level. The register files and the route table have no layout
+# in the kit, so the hand-off GDS draws them from their LEF. The sign-off GDS
+# stays as the flow wrote it.
 HANDOFF := $(BUILD)/handoff
+HANDOFF_MACRO_LEFS := $(KIT)/lef/fakeregfile_64x64.lef $(KIT)/lef/fakeram7_256x32.lef
 
 .PHONY: handoff
-handoff: $(VOQ_PORT_RESULTS)/6_final.gds $(VOQ_PORT_VIEW_FILES) \
-		$(SOLSTICE_VOQ_RESULTS)/6_final.gds $(SOLSTICE_VOQ_VIEW_FILES)
+handoff: $(VOQ_PORT_RESULTS)/6_final.gds $(VOQ_PORT_VIEW_FILES) $(VOQ_PORT_MODE_SDCS) \
+		$(SOLSTICE_VOQ_RESULTS)/6_final.gds $(SOLSTICE_VOQ_VIEW_FILES) $(SOLSTICE_VOQ_MODE_SDCS) flow/macro_layouts.py
 	rm -rf $(HANDOFF)
 	for level in voq_port solstice_voq; do \
 		results=$(BUILD)/$$level/orfs/results/asap7/$$level/base; \
 		mkdir -p $(HANDOFF)/$$level; \
-		cp $$results/6_final.gds $(HANDOFF)/$$level/$$level.gds; \
+		$(CHECK_PYTHON) flow/macro_layouts.py --gds $$results/6_final.gds --lef $(HANDOFF_MACRO_LEFS) \
+			--layers $(KIT)/KLayout/asap7.lyp --out $(HANDOFF)/$$level/$$level.gds; \
 		cp $$results/6_final.v $(HANDOFF)/$$level/$$level.v; \
 		cp $$results/6_final.spef $(HANDOFF)/$$level/$$level.spef; \
-		cp $$results/6_final.sdc $(HANDOFF)/$$level/$$level.sdc; \
 		cp $(BUILD)/$$level/views/$$level.lef $(BUILD)/$$level/views/$${level}_*.lib $(HANDOFF)/$$level/; \
+		cp $(BUILD)/$$level/constraints/$${level}_*.sdc $(HANDOFF)/$$level/; \
 	done
 	ls -l $(HANDOFF)/*
+
+include checks/handoff_checks.mk

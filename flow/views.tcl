@@ -4,6 +4,23 @@ foreach library $::env(VIEW_LIBS) {
 }
 read_db $::env(VIEW_DB)
 set block [ord::get_db_block]
+set cell_name [$block getName]
+
+# MODE CONSTRAINTS
+# A session given a sign-off mode writes that mode's constraints alone. They
+# are read as sign-off reads them, after the parasitics and with the tree
+# built, so the port budgets name the register nearest this corner's mean
+# clock arrival. That register differs between corners, so each corner gets
+# a file of its own.
+if {[info exists ::env(VIEW_MODE)]} {
+    read_spef $::env(VIEW_SPEF)
+    set ::clock_tree_built 1
+    read_sdc $::env(VIEW_SDC)
+    set_propagated_clock [all_clocks]
+    write_sdc $::env(VIEW_DIR)/${cell_name}_$::env(VIEW_MODE)_$corner.sdc
+    puts "Constraints $::env(VIEW_MODE) $corner of $cell_name"
+    exit
+}
 
 # CONSTRAINTS
 # The level above drives the clock port with its own tree, so the
@@ -12,7 +29,6 @@ set block [ord::get_db_block]
 set sdc_in [open $::env(VIEW_SDC)]
 set sdc_text [string map [list "\\\n" " "] [read $sdc_in]]
 close $sdc_in
-set cell_name [$block getName]
 set sdc_file $::env(VIEW_DIR)/${cell_name}_$corner.sdc
 set sdc_out [open $sdc_file w]
 foreach line [split $sdc_text \n] {
@@ -45,4 +61,4 @@ write_timing_model -library_name ${cell_name}_$corner -cell_name $cell_name $::e
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/$cell_name.lef
 }
-puts "View $corner of [$block getName]: [llength [$block getInsts]] instances"
+puts "View $corner of $cell_name: [llength [$block getInsts]] instances"
