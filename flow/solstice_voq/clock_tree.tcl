@@ -212,6 +212,50 @@ foreach iterm $register_pins {
   $iterm connect [dict get $branch_nets $branch]
 }
 
+# GATED LEAVES
+# Each clock gate drives two buffers, one at the middle of the north and one
+# of the south half of its 16 registers, and the gate stands between them.
+# Trees grown below the gates by the tree builder came out one to three
+# levels deep for the same registers, so that the gated registers spread over
+# 100 ps at SS and pulled the mean of the top's registers 35 ps late. One
+# buffer for all 16 (BUFx12f or BUFx16f) left the farthest clock pins at 65
+# ps of slew at TT, over up to 170 um of wire. The gate is upsized to drive
+# the two buffers: an ICGx1 made the gated registers 70 ps later.
+proc middle {iterms} {
+  set xs [lmap iterm $iterms {lindex [[$iterm getInst] getLocation] 0}]
+  set ys [lmap iterm $iterms {lindex [[$iterm getInst] getLocation] 1}]
+  return [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+}
+
+set leaf_master [$db findMaster BUFx12f_ASAP7_75t_R]
+set gate_master [$db findMaster ICGx3_ASAP7_75t_R]
+set leaf_index 0
+foreach gated_net $gated_nets {
+  set sinks {}
+  set gate ""
+  foreach iterm [$gated_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set gate [$iterm getInst]
+    } elseif {[$iterm isInputSignal]} {
+      lappend sinks [list [lindex [[$iterm getInst] getLocation] 1] $iterm]
+    }
+  }
+  set sinks [lmap sink [lsort -integer -index 0 $sinks] {lindex $sink 1}]
+  set half [expr {[llength $sinks] / 2}]
+  lassign [middle $sinks] x y
+  $gate swapMaster $gate_master
+  $gate setLocation [expr {$x - [$gate_master getWidth] / 2}] $y
+  foreach part [list [lrange $sinks 0 $half-1] [lrange $sinks $half end]] {
+    lassign [middle $part] x y
+    set leaf_net [clock_buffer clk_gate_leaf$leaf_index $leaf_master $x $y $gated_net]
+    foreach iterm $part {
+      $iterm disconnect
+      $iterm connect $leaf_net
+    }
+    incr leaf_index
+  }
+}
+
 # REGIONS
 # The fenced regions have served placement. Left in place, they keep the tree
 # builder's cells out, so that the leaves stood in the spine and drove edges
@@ -243,12 +287,12 @@ foreach inst $::clock_trunk_cells {
 global_connect
 
 # TREES
-# The tree builder grows a tree on each branch net and below each clock gate.
-# Without the list it would buffer the trunk again. The trees get no
+# The tree builder grows a tree on each branch net, down to the registers and
+# the clock gates. Without the list it would buffer the trunk again. The trees get no
 # non-default rule: with double spacing on 820 clock nets, global routing
 # asked up to 142% of the vertical tracks in W and overflowed by 25,000
 # tracks. Without it, 8 gcell edges stayed over their adjusted capacity.
-set tree_nets [lmap net [concat [dict values $branch_nets] $gated_nets] {$net getName}]
+set tree_nets [lmap net [dict values $branch_nets] {$net getName}]
 set ::env(CTS_ARGS) [concat [list -clk_nets $tree_nets -apply_ndr none] [env_var_or_empty CTS_ARGS]]
 set ::clock_branches [dict keys $branch_nets]
 set ::clock_branch_nets {}

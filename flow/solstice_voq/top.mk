@@ -34,6 +34,12 @@ SOLSTICE_VOQ_VIEW_FILES := $(addprefix $(SOLSTICE_VOQ_VIEWS)/,solstice_voq.lef s
 .PHONY: abstract-solstice_voq
 abstract-solstice_voq: $(SOLSTICE_VOQ_VIEW_FILES)
 
+# Each mode's constraints at each corner, kept apart from the views, which
+# enter the floorplan's stamp.
+SOLSTICE_VOQ_CONSTRAINTS := $(BUILD)/solstice_voq/constraints
+SOLSTICE_VOQ_MODE_SDCS := $(foreach mode,$(SIGNOFF_MODES),$(foreach corner,slow typical fast,\
+	$(SOLSTICE_VOQ_CONSTRAINTS)/solstice_voq_$(mode)_$(corner).sdc))
+
 include tools/top_backend.mk
 
 .PHONY: floorplan-solstice_voq place-solstice_voq
@@ -146,3 +152,20 @@ doc/images/solstice_voq_routed.png: $(SOLSTICE_VOQ_RESULTS)/6_final.def flow/sol
 		$(VOQ_PORT_VIEWS)/voq_port.lef" \
 		openroad -no_init -exit flow/solstice_voq/routed_image.tcl > $(BUILD)/solstice_voq/routed_image.log 2>&1
 	magick $(BUILD)/solstice_voq/routed.png -colors 32 $@
+
+# CLOCK ARRIVAL BY GROUP
+# The routed top's clock arrivals and clock-pin slews at each corner, with the
+# partitions' registers from their models.
+.PHONY: report-clock-groups
+report-clock-groups: $(SOLSTICE_VOQ_RESULTS)/6_final.def $(VOQ_PORT_VIEW_FILES) flow/clock_groups.tcl
+	for corner in slow typical fast; do \
+		case $$corner in slow) libs="$(SLOW_LIBS)";; typical) libs="$(TYPICAL_CORNER_LIBS)";; \
+			fast) libs="$(FAST_CORNER_LIBS)";; esac; \
+		REPORT_LIBS="$$libs $(MACRO_LIBS) $(VOQ_PORT_VIEWS)/voq_port_$$corner.lib" \
+		REPORT_PARTITION_LIB=$(VOQ_PORT_VIEWS)/voq_port_$$corner.lib \
+		REPORT_DB=$(SOLSTICE_VOQ_RESULTS)/6_final.odb REPORT_SPEF=$(SOLSTICE_VOQ_RESULTS)/6_final.spef \
+		REPORT_SDC=flow/constraints/solstice_voq_func.sdc REPORT_OUT=$(BUILD)/solstice_voq/clock_groups_$$corner.txt \
+		$(LAYOUT_EXE) -exit flow/clock_groups.tcl > $(BUILD)/solstice_voq/clock_groups_$$corner.log 2>&1 \
+			|| (tail -20 $(BUILD)/solstice_voq/clock_groups_$$corner.log; false); \
+		echo "$$corner"; cat $(BUILD)/solstice_voq/clock_groups_$$corner.txt; \
+	done
