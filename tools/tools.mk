@@ -86,6 +86,30 @@ $(VOQ_PORT_VIEW_FILES) &: $(VOQ_PORT_RESULTS)/6_final.def flow/views.tcl
 	$(call write_view,fast,$(FAST_CORNER_LIBS) $(MACRO_LIBS),$(VOQ_PORT_RESULTS),$(VOQ_PORT_SDC),$(VOQ_PORT_VIEWS))
 	grep -h "^View" $(VOQ_PORT_VIEWS)/slow.log $(VOQ_PORT_VIEWS)/typical.log $(VOQ_PORT_VIEWS)/fast.log
 
+# MODE CONSTRAINTS
+# Each mode's constraints at each corner, resolved on the final database in a
+# session of their own. Arguments: mode, corner, libraries, results folder,
+# mode SDC, output folder.
+define write_mode_sdc
+	VIEW_MODE=$(1) VIEW_CORNER=$(2) VIEW_LIBS="$(3)" VIEW_DB=$(4)/6_final.odb VIEW_SPEF=$(4)/6_final.spef \
+	VIEW_SDC=$(5) VIEW_DIR=$(6) PLATFORM_DIR=$(KIT) \
+	$(LAYOUT_EXE) -exit flow/views.tcl > $(6)/$(1)_$(2).log 2>&1 || (tail -20 $(6)/$(1)_$(2).log; false)
+endef
+
+$(VOQ_PORT_MODE_SDCS) &: $(VOQ_PORT_RESULTS)/6_final.def flow/views.tcl $(wildcard flow/constraints/voq_port*.sdc)
+	rm -rf $(VOQ_PORT_CONSTRAINTS) && mkdir -p $(VOQ_PORT_CONSTRAINTS)
+	$(call write_mode_sdc,func,slow,$(SLOW_LIBS) $(MACRO_LIBS),$(VOQ_PORT_RESULTS),flow/constraints/voq_port_func.sdc,$(VOQ_PORT_CONSTRAINTS))
+	$(call write_mode_sdc,func,typical,$(TYPICAL_CORNER_LIBS) $(MACRO_LIBS),$(VOQ_PORT_RESULTS),flow/constraints/voq_port_func.sdc,$(VOQ_PORT_CONSTRAINTS))
+	$(call write_mode_sdc,func,fast,$(FAST_CORNER_LIBS) $(MACRO_LIBS),$(VOQ_PORT_RESULTS),flow/constraints/voq_port_func.sdc,$(VOQ_PORT_CONSTRAINTS))
+	$(call write_mode_sdc,shift,slow,$(SLOW_LIBS) $(MACRO_LIBS),$(VOQ_PORT_RESULTS),flow/constraints/voq_port_shift.sdc,$(VOQ_PORT_CONSTRAINTS))
+	$(call write_mode_sdc,shift,typical,$(TYPICAL_CORNER_LIBS) $(MACRO_LIBS),$(VOQ_PORT_RESULTS),flow/constraints/voq_port_shift.sdc,$(VOQ_PORT_CONSTRAINTS))
+	$(call write_mode_sdc,shift,fast,$(FAST_CORNER_LIBS) $(MACRO_LIBS),$(VOQ_PORT_RESULTS),flow/constraints/voq_port_shift.sdc,$(VOQ_PORT_CONSTRAINTS))
+
+# The top's netlist, read with the partition's models, warns that partition
+# pins carrying one signal may switch together inside a model (STA-3792,
+# STA-3793). Both concern timing through the models, not the views.
+HANDOFF_ALLOWED_WARNINGS := STA-3792 STA-3793
+
 # EQUIVALENCE
 # The checker refuses paths through links and inputs in its own folder, so it
 # runs in the real build folder with its inputs one level below. Scan is held

@@ -15,3 +15,14 @@ $(SOLSTICE_VOQ_VIEW_FILES) &: $(SOLSTICE_VOQ_RESULTS)/6_final.def $(VOQ_PORT_VIE
 	$(call write_view,typical,$(TYPICAL_CORNER_LIBS) $(VOQ_PORT_VIEWS)/voq_port_typical.lib,$(SOLSTICE_VOQ_RESULTS),$(TOP_SDC),$(SOLSTICE_VOQ_VIEWS))
 	$(call write_view,fast,$(FAST_CORNER_LIBS) $(VOQ_PORT_VIEWS)/voq_port_fast.lib,$(SOLSTICE_VOQ_RESULTS),$(TOP_SDC),$(SOLSTICE_VOQ_VIEWS))
 	grep -h "^View" $(SOLSTICE_VOQ_VIEWS)/slow.log $(SOLSTICE_VOQ_VIEWS)/typical.log $(SOLSTICE_VOQ_VIEWS)/fast.log
+
+# Each mode's constraints at each corner, as for the partition.
+$(SOLSTICE_VOQ_MODE_SDCS) &: $(SOLSTICE_VOQ_RESULTS)/6_final.def $(VOQ_PORT_VIEW_FILES) flow/views.tcl \
+		$(wildcard flow/constraints/solstice_voq*.sdc)
+	rm -rf $(SOLSTICE_VOQ_CONSTRAINTS) && mkdir -p $(SOLSTICE_VOQ_CONSTRAINTS)
+	$(call write_mode_sdc,func,slow,$(SLOW_LIBS) $(VOQ_PORT_VIEWS)/voq_port_slow.lib,$(SOLSTICE_VOQ_RESULTS),flow/constraints/solstice_voq_func.sdc,$(SOLSTICE_VOQ_CONSTRAINTS))
+	$(call write_mode_sdc,func,typical,$(TYPICAL_CORNER_LIBS) $(VOQ_PORT_VIEWS)/voq_port_typical.lib,$(SOLSTICE_VOQ_RESULTS),flow/constraints/solstice_voq_func.sdc,$(SOLSTICE_VOQ_CONSTRAINTS))
+	$(call write_mode_sdc,func,fast,$(FAST_CORNER_LIBS) $(VOQ_PORT_VIEWS)/voq_port_fast.lib,$(SOLSTICE_VOQ_RESULTS),flow/constraints/solstice_voq_func.sdc,$(SOLSTICE_VOQ_CONSTRAINTS))
+	$(call write_mode_sdc,shift,slow,$(SLOW_LIBS) $(VOQ_PORT_VIEWS)/voq_port_slow.lib,$(SOLSTICE_VOQ_RESULTS),flow/constraints/solstice_voq_shift.sdc,$(SOLSTICE_VOQ_CONSTRAINTS))
+	$(call write_mode_sdc,shift,typical,$(TYPICAL_CORNER_LIBS) $(VOQ_PORT_VIEWS)/voq_port_typical.lib,$(SOLSTICE_VOQ_RESULTS),flow/constraints/solstice_voq_shift.sdc,$(SOLSTICE_VOQ_CONSTRAINTS))
+	$(call write_mode_sdc,shift,fast,$(FAST_CORNER_LIBS) $(VOQ_PORT_VIEWS)/voq_port_fast.lib,$(SOLSTICE_VOQ_RESULTS),flow/constraints/solstice_voq_shift.sdc,$(SOLSTICE_VOQ_CONSTRAINTS))
