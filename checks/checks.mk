@@ -98,12 +98,26 @@ check-bad-inputs:
 	checks/expect_failure.sh "cannot read" -- \
 		$(CHECK_PYTHON) flow/solstice_voq/bump_sources.py $(BAD_CASES)/checks_missing/floorplan.def \
 		$(BUMP_OFFSETS) --check signoff/solstice_voq.toml
+	checks/expect_failure.sh "port_valid input: specification 530 ps, constraints 530 ps, sign-off configuration 440 ps" -- \
+		$(PARTITION_BUDGETS) --config $(BAD_CASES)/checks_partition_budgets/voq_port.toml
+	checks/expect_failure.sh "cannot read" -- \
+		$(PARTITION_BUDGETS) --config $(BAD_CASES)/checks_missing/voq_port.toml
+
+# PARTITION BUDGETS
+# One set of figures: the specification's table, the partition's constraints
+# and its sign-off configuration.
+PARTITION_BUDGETS = $(CHECK_PYTHON) checks/partition_budgets.py --spec doc/spec.rst \
+	--sdc flow/constraints/voq_port.sdc
+
+.PHONY: check-partition-budgets
+check-partition-budgets:
+	checks/own_check.sh partition_budgets -- $(PARTITION_BUDGETS) --config signoff/voq_port.toml
 
 # CI
 # The partition is built through placement and proved equal to its RTL. The
 # top is checked on its synthesized netlist, because CI does not place it.
 CI_STEPS := kit signoff-bench-voq_port signoff-bench-solstice_voq check-bad-inputs check-sim-bad-inputs \
-            check-bench-assertions check-handoff-bad-inputs check-reset-xstate-voq_port check-reset-xstate-solstice_voq \
+            check-bench-assertions check-handoff-bad-inputs check-partition-budgets check-reset-xstate-voq_port check-reset-xstate-solstice_voq \
             place-voq_port eq-voq_port signoff-early-voq_port check-placed-voq_port check-slvt-voq_port \
             check-scan-shift-voq_port synth-solstice_voq signoff-early-solstice_voq check-withdrawn
 
@@ -120,7 +134,7 @@ SIGNOFF_STEPS := signoff-voq_port signoff-solstice_voq \
                  check-bump-sources \
                  check-scan-shift-voq_port check-scan-shift-solstice_voq \
                  check-reset-xstate-voq_port check-reset-xstate-solstice_voq check-reset-xstate-voq_port-netlist \
-                 check-flat-timing check-ir-sum check-bench-assertions \
+                 check-flat-timing check-ir-sum check-bench-assertions check-partition-budgets \
                  report-clock-groups handoff check-handoff
 
 .PHONY: signoff

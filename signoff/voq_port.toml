@@ -41,7 +41,7 @@ load_ff = 5
 
 [[timing.port]]
 name = "port_*"
-input_ns = [0.0, 0.440]
+input_ns = [0.0, 0.530]
 output_ns = [0.0, 0.440]
 
 [[timing.port]]
