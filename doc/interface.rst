@@ -498,6 +498,10 @@ cycle on the same queue, and the queue's count moves by both.
   next cycle on. A grant processed in the enqueue's own I3 cycle does not see
   it. A crossbar that waits for ``xbar_req`` never meets this case, because
   the request rises only after the enqueue (specification, Port latencies).
+* A grant processed in the cycle after an enqueue reads the slot that the
+  enqueue wrote at the end of the cycle before. This holds also for the second
+  of two grants to one queue in consecutive cycles, which takes its slot from
+  the next pointer that the first one read.
 * A slot freed by a dequeue is not reserved again in the cycle in which it is
   freed (specification, VOQ manager).
 * An enqueue never finds the store full, because ``port_ready`` falls before
@@ -538,10 +542,20 @@ Credit load
 ~~~~~~~~~~~
 
 A write of ``CREDIT[e]`` whose request reaches the partition in cycle c
-replaces the count at the end of cycle c+1, whatever credits are returned or
-claimed in that cycle, and sets the loaded bit. Credits returned earlier than
-the first load after reset are lost. The integration notes give the procedure
-that keeps credits from being in flight at the load.
+replaces the count at the end of cycle c+1 and sets the loaded bit. The cycles
+below are those in which a signal is at the partition's port.
+
+* A credit on ``xbar_credit[e]`` in cycle c or earlier is replaced with the
+  rest of the old count. One in cycle c+1 or later is added to the loaded
+  count.
+* A grant of egress ``e`` in cycle c or earlier is good or void by the old
+  count, and the credit it claims is replaced as well. A grant in cycle c+1 or
+  later is charged to the loaded count.
+* Before the first load after reset the loaded bit is clear, so every credit
+  returned up to cycle c is lost.
+
+The integration notes give the procedure that keeps credits from being in
+flight at the load.
 
 Map write against lookup
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -572,6 +586,10 @@ construction, so they never meet on one word.
 * A message written in epoch E sets the entry's stamp to E mod 4, and the sweep
   of epoch E rewrites only stamps of (E - 3) mod 4, so a sweep never replaces
   an entry that a message has written in the same epoch.
+* A message write that is presented in the cycle in which the sweep visits
+  its word is left out of that sweep write's byte mask, because the entry's
+  stamp is rewritten only at the end of that cycle. The message's level
+  stands, and the other entries of the word are swept as usual.
 * A sweep write never changes what a lookup returns as a cost, because it only
   rewrites entries that a lookup already counts as medium.
 
@@ -623,6 +641,66 @@ cycle c+1.
 The status counters (``MSG_IGNORED``, ``FWD_DROP``, ``MSG_STALL``,
 ``DROP_COUNT`` and ``VOID_COUNT``) saturate at 0xFFFF and are cleared only by
 reset.
+
+Register write and the next read
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A read that follows a write on the bus with no idle cycle returns the written
+value. This holds for the top registers, the route table and the partition
+registers alike, ``PORT[i].AGE_LIMIT`` after an ``AGE`` write included, and a
+write that ended in ERROR leaves the old value to the read.
+
+* A top register is read in the read's address phase, with a write in its
+  data phase in the same cycle already applied.
+* A partition register is sampled in cycle c+2 of the read's request, as it
+  stands after the end of cycle c+1. The write ahead of the read has taken
+  effect by then. A count that moves with traffic (``CREDIT[e]``, ``FREE``,
+  ``DROP_COUNT``, ``VOID_COUNT``) is returned as it stood in that cycle.
+* ``RT_SEL`` and ``LINK_PATH`` act on the next transfer, as listed under
+  `Register writes against their users`_.
+
+Checks
+~~~~~~
+
+Each rule above where two requests meet is checked by a replay case of the
+testbench (``+test=cases``, directed cases in ``tests/cases``) or by a native
+run. The ``interface_*`` cases drive exactly the cycles named in the rules.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests that meet
+     - Checked by
+   * - route-table write and lookups of the same group
+     - ``latency`` (partition 0) and ``interface_route_access`` (every
+       partition), with descriptors accepted in c and c+2. ``+test=route``
+       does the same under random traffic.
+   * - route-table read and lookups
+     - ``latency`` and ``interface_route_access``, which checks the bubble on
+       partition ``RT_SEL`` alone, with ``RT_SEL`` written just ahead of the
+       read. ``+test=route`` checks every bubble.
+   * - message and sweep on one bank
+     - ``+test=messages`` (messages wait while a sweep is at its deadline,
+       and ``MSG_STALL`` stays within its bound) and ``interface_sweep_message`` (messages
+       to word 32 of bank 0 as the sweep of epoch 3 visits it). ``ages``
+       checks entries written in the epoch before a sweep.
+   * - map write and lookup of the same entry
+     - ``latency`` (partition 0, bank 0) and ``interface_map_lookup`` (every
+       partition, both banks, a level raised and lowered)
+   * - credit load and returned credits or grants
+     - ``interface_credit_load`` (a first load with returns from c-1 to c+2,
+       reloads against returns and against grants, and a load of zero against
+       a grant) and ``credits`` (returns before the first load)
+   * - grant and enqueue on one queue
+     - ``interface_grant_enqueue`` (a grant processed in the enqueue cycle of
+       an empty queue, a head read in the enqueue cycle followed by a read of
+       the new slot, and one enqueue and one dequeue in every cycle)
+   * - register write and the next read
+     - ``registers`` (``BL_THRESH``, ``AGE``, ``RT_SEL``, a route entry and a
+       dropped ``AGE`` write), ``paths`` (``LINK_PATH``), ``reset``
+       (``LINK_PATH`` and then a route-table write checked against it) and
+       ``interface_register_read`` (``PEND_LIMIT``, ``CREDIT[e]``,
+       ``CTRL`` and the ``AGE_LIMIT`` copies)
 
 Reset in mid-traffic
 --------------------

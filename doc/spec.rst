@@ -28,19 +28,25 @@ Levels and sizes
    * - Top
      - ``solstice_voq``
      - 1
-     - 14,000 cells of its own in the plan; 23,358 at the first synthesis, with
-       the candidate copy and the epoch stamps
+     - about 23,500 cells of its own at synthesis, with the candidate copy and
+       the epoch stamps
      - none
    * - Partition
      - ``voq_port``
      - 8, ``u_port0`` (west) to ``u_port7`` (east)
-     - 24,000 cells each
+     - about 14,000 cells each at synthesis, with ``NUM_CLASSES`` = 3
      - 11 each, 88 in all
+
+The whole block is about 174,000 placed cells and 88 macros. The early
+estimate was 206,000 cells (24,000 a partition and 14,000 at the top). The
+partition came out smaller because ``NUM_CLASSES`` may be at most 3, and the
+top larger because of the candidate copy. The design was neither padded nor
+cut to meet the estimate.
 
 The sizing parameter is ``NUM_CLASSES`` in ``voq_pkg``, the traffic classes of
 each egress. It may be 1 to 3. The plan had 2. The first synthesis gave 10,520,
 12,495 and 14,377 cells at 1, 2 and 3 classes, so it is set to 3, the nearest to
-the partition's estimate of 24,000 cells, which gives 16 x 3 = 48 queues per
+the early estimate of 24,000 cells, which gives 16 x 3 = 48 queues per
 partition. Throughput does not depend on it.
 
 Common names used below:
@@ -150,6 +156,11 @@ selects the bank, bits 6:1 the word and bit 0 the 32-bit half. Inside a half,
 path ``p`` is byte ``p``. So entry (g, p) is byte ``4 * g[0] + p`` of word
 ``g[6:1]`` in bank ``g[7]``. The top addresses a word with a 7-bit number whose
 bit 6 is the bank.
+
+At the top the bank of a message (``msg_group[7]``) is decoded twice: in the
+link intake's own stall against the sweep's deadline (``link_intake``), and as
+the bank of the message that the age sweep gives way to (``msg_bank`` of
+``u_age_sweep`` in ``solstice_voq``). A change of banking must change both.
 
 .. list-table::
    :header-rows: 1
@@ -355,8 +366,11 @@ credits are ignored for an egress until its count is loaded through
 counted twice. Software loads the credits only after the crossbar has drained
 or flushed the block's descriptors and returned their credits (integration
 notes). A count never exceeds 63, and the crossbar must not return more
-credits than were loaded and spent. A load replaces the count whatever is
-returned or claimed in the same cycle. A credit returned in cycle t counts for
+credits than were loaded and spent. A load whose request reaches the
+partition in cycle c replaces the count at the end of cycle c+1. A credit on
+``xbar_credit`` in cycle c or earlier, and the claim of a grant in cycle c or
+earlier, are replaced along with the old count, and those in cycle c+1 or
+later count against the loaded value. A credit returned in cycle t counts for
 grants processed from cycle t+2 on.
 
 Backlog events
@@ -458,7 +472,24 @@ landed. A message therefore waits only when one bank receives messages in
 nearly every cycle of an epoch, and then for at most 64 cycles in each epoch
 (``MSG_STALL`` counts them). A stream of messages to groups below 128 alone is
 such a stream, because group bit 7 selects the bank. We accept that bound
-rather than change the map addressing, which the rebanking keeps.
+rather than change the map addressing, which the rebanking keeps. An entry
+whose message write is presented in the cycle in which the sweep visits its
+word is left out of that sweep write, so the message's level stands.
+
+Message rate
+~~~~~~~~~~~~
+
+The top applies one message per cycle, apart from the cycles in which a
+bank's sweep at its deadline holds a message to that bank. A sweep holds at
+most its 64 words, one a cycle, in each epoch, and an epoch is 16 ticks of
+``TICK_PERIOD`` cycles. A stream that names one bank in every cycle is
+therefore applied at no less than 1 - 64 / (16 x ``TICK_PERIOD``) messages
+per cycle. That is 960 messages in 1,024 cycles (93.75%) at the shortest
+tick of 64 cycles, and 4,032 in 4,096 (98.4%) at the reset value of 256.
+While a message is held the link buffers fill and ``cong_in_ready`` falls, so
+no message is lost. The bench's saturated one-bank stream (``+test=messages``)
+measures 967 messages per 1,000 cycles over a window that holds three sweeps
+at 64-cycle ticks and part of an epoch at 256.
 
 Map initialisation
 ~~~~~~~~~~~~~~~~~~
@@ -644,6 +675,10 @@ acts on a request when ``cfg_valid`` and its ``cfg_sel`` are high in a cycle c.
 * A read returns 32 bits as four bytes on ``cfg_rdata`` with ``cfg_rvalid``
   high, least significant byte first, in cycles c+4 to c+7. ``cfg_rdata`` is
   zero in every other cycle.
+* A register read samples the register in cycle c+2, after the updates at the
+  end of cycle c+1, so it returns a write whose request reached the partition
+  in cycle c-1 or earlier, and a count that moves with traffic as it stood in
+  that cycle.
 
 Reset
 -----
@@ -739,7 +774,7 @@ between them.
 Floorplan
 ---------
 
-The block is a strip of 784.3 x 129.1 um, a little over 6:1, with the port
+The block is a strip a little over 6:1 (see `Die size`_), with the port
 parsers along its north edge and the crossbar along its south edge. The eight
 partitions stand in one row along the south edge, all in R0, with ``u_port0``
 at the west end. The top's own logic is placed in three fenced regions:
@@ -755,10 +790,10 @@ at the west end. The top's own logic is placed in three fenced regions:
   arrive 450 ps into the cycle and land in the top registers, so those stand
   beside the slave.
 
-A spine 11.9 um tall runs along the strip above the partitions and carries
-every east-west wire of the top. The spine and the gaps between neighbouring
+A spine runs along the strip above the partitions and carries every east-west
+wire of the top (see `Spine`_). The spine and the gaps between neighbouring
 partitions are plain channels. They hold only wires and repeaters and are at
-most 12 um wide.
+most 12 um wide. Their widths are derived in `Die size`_.
 
 ::
 
@@ -848,9 +883,9 @@ The macros stand in three columns:
 Die size
 ~~~~~~~~
 
-From north to south the die is the 11.88 um spine (40 rows and a 1.08 um
-margin), the 114.48 um partitions, a south band of 1.62 um and a 1.08 um
-margin, so 129.06 um tall. Every port switches and needs a buffer at its pin.
+From north to south the die is the 11.88 um spine (see below), the 114.48 um
+partitions, a south band of 1.62 um and a 1.08 um margin, so 129.06 um tall.
+Every port switches and needs a buffer at its pin.
 The band holds four rows under the partitions (the rest is the partitions'
 0.54 um halo), where the buffers of the 168 crossbar ports of each partition
 stand under their pins. Those buffers take about 54 um of a partition's
@@ -877,21 +912,26 @@ halos beside C and the end regions, with a 1.08 um margin at each end:
    * - four halos of 1.08 um, the end margins and grid snapping
      - 6.75
    * - die
-     - 784.30
+     - 784.296
 
 Each top region is sized at 52% from the synthesized top (23,358 cells, with
 every register counted at its scan flop's area): W holds 2,288 um² of cells
 over 126.9 um of height, and C 1,851 um² over 116.10 um. E needs only about
 180 um², but rows shorter than 14 um beside a partition get no taps, so it is
-14.04 um wide. The channels between partitions hold no rows, so only the spine
-takes repeaters. The partitions are placed on a 0.432 um grid, which puts every
-partition pin on a top M5 track.
+14.04 um wide.
+
+Both kinds of plain channel stay under the 12 um limit. A channel between
+neighbouring partitions is their two 1.08 um halos, 2.16 um, and holds no rows,
+so only the spine takes repeaters. The spine is 40 rows of 0.27 um and the
+1.08 um margin, 11.88 um, which is the most whole rows under the limit, and
+`Spine`_ shows that its busiest cut fits in them. The partitions are placed on
+a 0.432 um grid, which puts every partition pin on a top M5 track.
 
 Spine
 ~~~~~
 
 The spine carries every wire between the top's regions and the partitions'
-north-side pins. The busiest cut is at the west edge of C:
+north-side pins. The cut at the west edge of C carries:
 
 .. list-table::
    :header-rows: 1
@@ -917,14 +957,14 @@ north-side pins. The busiest cut is at the west edge of C:
    * - total
      - 254
 
-In 12 um, M4 has 250 tracks at 0.048 um and M6 has 187 at 0.064 um. About 430
-remain after the via stacks that feed the repeater rows, so the busiest cut
-uses about 60% of them. M7 is vertical and M2 belongs to the repeater rows,
-so M4 and M6 carry every east-west wire. The registers that C reads
-(``BL_THRESH``, ``AGE`` and ``LINK_PATH``) stand in E beside the AHB-Lite slave
-(see Floorplan), so the cut at the east edge of C carries about 80 more wires,
-about 300 in all, which is the busiest cut and still fits in about 70% of the
-tracks.
+In the spine's 11.88 um, M4 has 247 tracks at 0.048 um and M6 has 185 at
+0.064 um. About 425 remain after the via stacks that feed the repeater rows,
+so this cut uses about 60% of them. M7 is vertical and M2 belongs to the
+repeater rows, so M4 and M6 carry every east-west wire. The registers that C
+reads (``BL_THRESH``, ``AGE`` and ``LINK_PATH``) stand in E beside the AHB-Lite
+slave (see Floorplan), so the cut at the east edge of C carries about 80 more
+wires, about 300 in all, which is the busiest cut and still fits in about 70%
+of the tracks.
 
 A repeated wire at the slow corner costs about 60 ps per 100 um on M6 and 73 ps
 on M4, from the kit's layer RC and the drive of an RVT ``BUFx4f``. We use
@@ -985,7 +1025,7 @@ Timing budgets
 
 Setup is signed off at SS, 0.63 V and 100 C with OCV, and hold there and at FF.
 The top's ports have these external delays, for input and output alike, in
-``func`` mode. Each is counted from the mean arrival of ``clk`` at the
+both modes. Each is counted from the mean arrival of ``clk`` at the
 registers that the port reaches, so the tree's insertion delay is not charged
 to it.
 
@@ -1009,7 +1049,13 @@ to it.
      - 450 ps
    * - ``scan_*``
      - east
-     - shift mode only
+     - 5,000 ps in ``shift`` mode, 100 ps in ``func`` mode
+
+The tester shifts at 100 MHz and takes half of the 10 ns shift period each way,
+so the test pins get 5,000 ps in ``shift`` mode. In ``func`` mode they are
+quiet and get a token 100 ps, so that the chains may end anywhere along the
+strip. A partition's scan pins add the 550 ps of spine from E that its
+configuration outputs carry (see `Partition budgets`_), 5,550 ps and 650 ps.
 
 Partition budgets
 ~~~~~~~~~~~~~~~~~
@@ -1102,13 +1148,14 @@ no scan flop of the kit has.
 
 * Each partition has four chains, declared in its RTL as ``scan_in[3:0]`` and
   ``scan_out[3:0]``. The chains are stitched by location after the first
-  placement and hold about 650 flops each (estimate).
+  placement. The partition has 2,819 registers at synthesis, so a chain holds
+  704 or 705 flops.
 * The top joins neighbouring partitions' chains into 16 chains, which start
   and end at ``scan_in[15:0]`` and ``scan_out[15:0]`` on the east edge. The
   top's own registers are spread over the 16 chains so that the chains stay
   close in length.
 * A lockup latch (``DLLx1_ASAP7_75t_R``, open while ``clk`` is low) is placed
-  at each crossing between partitions.
+  at each crossing between partitions. Timing repair may upsize it.
 * Every clock gate is an ``ICGx1_ASAP7_75t_R`` behind the ``clock_gate``
   wrapper, with its ``SE`` pin on ``scan_en``.
 * ``scan_en`` gets its own buffer tree to every scan flop and clock gate. It is
@@ -1133,9 +1180,14 @@ no scan flop of the kit has.
      - top registers, chain k - 12 of ``u_port6``, lockup latch, chain
        k - 12 of ``u_port7``
 
-A top chain then holds two partition chains and about 500 of the top's
-registers, about 1,800 flops in all (estimate), so one load takes about 18 us.
-The top's share is large because of the candidate copy and the epoch stamps.
+A top chain then holds two partition chains and a sixteenth of the top's
+7,467 scan flops (7,469 registers at synthesis less the two of the reset
+synchronizer), about 467. The flops behind one clock gate stay together in one
+chain, so a chain's share of the top can differ from that by a few tens. A
+chain is then about 467 + 2 x 705 = 1,877 flops long, and one load takes about
+18.8 us at 10 ns a shift. The top's share is large because of the candidate
+copy and the epoch stamps. The integration notes list the chains as built
+(Test).
 
 Power
 -----
@@ -1153,11 +1205,7 @@ signals.
 
 Supply enters from VDD and VSS bumps on M9, each rail on a 50 um grid, which
 sign-off takes as the power sources. This is an assumption about the chip's
-bump plan, and the integration notes repeat it.
-
-Static IR drop is at most 3% per rail. The drops of the two levels add, because
-a partition's cells see the drop of the top's grid and of their own, so the
-limit is split into at most 1.0% in the partition and 2.0% in the top.
+bump plan, which the integration notes give in full (Power).
 
 Sign-off adds 1.5 mW for every ``fakeregfile_64x64`` and 1.2 mW for every
 ``fakeram7_256x32`` to the macro's Liberty power. The Liberty itself charges
@@ -1184,9 +1232,22 @@ Our estimate for one partition at full traffic:
 
 With about 15 mW in the top the die comes to about 320 mW, or about 460 mA at
 0.7 V. A 50 um grid gives 32 to 48 bumps of each rail over the die, as the
-grid falls, so each carries 10 to 15 mA. These figures are estimates. The grids and the bump
-assumption are sized on a power run with the workload's activity after the
-first placement.
+grid falls, so each carries 10 to 15 mA. These figures are estimates. The
+grids and the bump assumption are sized on a power run with the workload's
+activity after the first placement.
+
+Static IR drop is at most 3% per rail, 21 mV at 0.7 V. The drops of the two
+levels add, because a partition's cells see the drop of the top's grid and of
+their own, so the limit is split between them by the current that each grid
+carries and the distance it carries it:
+
+* The top's grid carries the whole die's current, about 460 mA, from bumps
+  50 um apart over M9 and M8 to every M7 stripe.
+* A partition's grid carries only its own, about 55 mA, and no cell is more
+  than 5.4 um along M6 from an M7 stripe of the top (10.8 um pitch).
+
+We therefore give the top two thirds: at most 2.0% (14 mV) in the top and
+1.0% (7 mV) in the partition.
 
 Vt policy
 ---------
