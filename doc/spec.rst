@@ -1076,14 +1076,16 @@ one hardened block, so each figure is taken at the farthest partition
 * The spine wire is about 255 ps from C to the farthest partition pin (about
   390 um) and about 520 ps from E to the west pins of ``u_port0`` (about
   800 um).
-* The inputs of the port parsers also carry the top's clock variation. The
-  top's budgets count from its reference register, which flat timing of the
-  routed top found 90 ps later, measured from a partition's clock pin, than
-  the partition's own mean arrival. Most of it is the 5% on-chip variation
-  over the separate trunk and branches. Without it, ``port_valid`` into the
-  intake's space count missed by 26.5 ps in flat timing while the partition
-  alone met it by 62 ps. The other port paths met in flat timing with their
-  sums as they stand.
+* The inputs of the port parsers also carry the top's clock offset. The
+  top's budgets count from the mean arrival at its own registers, and the
+  partition's from the mean arrival at its registers. At SS the top's mean
+  stands 17 ps after the partitions' (nominal, routed top), and the 5% OCV on
+  the separate trunk and branches adds about 25 ps on the top's side and 24 ps
+  on the partition's, 66 ps in all. The inputs therefore need 400 + 40 + 66 =
+  506 ps, and their budget of 530 ps keeps 24 ps of margin. Before the
+  candidate table's gated clocks were rebuilt the offset was 90 ps, and
+  ``port_valid`` into the intake's space count missed by 26.5 ps in flat
+  timing at a budget of 440 ps while the partition alone met it by 62 ps.
 
 .. list-table::
    :header-rows: 1
@@ -1094,7 +1096,7 @@ one hardened block, so each figure is taken at the farthest partition
      - Budget
    * - ``port_valid``, ``port_desc``
      - input
-     - 400 + 40 + 90
+     - 400 + 40 + 66, and 24 of margin
      - 530 ps
    * - ``port_ready``, ``port_throttle``
      - output
@@ -1130,10 +1132,12 @@ one hardened block, so each figure is taken at the farthest partition
      -
      - shift mode only
 
-Every figure in this table is an estimate until flat timing of the first placed
-top gives the real wire delays, and the constraints are then corrected from
-it. The budgets leave out OCV on the trunk's branches after they part (5% of
-about 250 ps), which flat timing includes.
+The partition's constraints (``flow/constraints/voq_port.sdc``) and its
+sign-off configuration use exactly these budgets, and ``make
+check-partition-budgets`` fails where either differs from this table. Only
+the ``port_*`` inputs carry the clock offset. The other budgets leave out the
+OCV on the trunk's branches after they part, and flat timing, which includes
+it, meets them as they stand.
 
 The configuration request is the tightest input. Its 620 ps leave about 350 ps
 inside the partition, which is enough for the route-access decision that goes

@@ -169,3 +169,63 @@ is an estimate. Area is cell area without macros.
      - 0
      - 6,050
      - ``solstice_voq_third_pass.rst``
+   * - closure, build 8 (one ``BUFx12f`` a clock gate)
+     - solstice_voq
+     - GDS, sign-off slack and clocks
+     - +13.4
+     - 0
+     - +7.4 (FF)
+     - 0
+     -
+     -
+     - ``closure.rst``
+   * - closure, build 11 (one ``BUFx16f`` a gate, ``ICGx2``)
+     - solstice_voq
+     - global route, overflow (stopped)
+     -
+     -
+     -
+     - 1,163 (GRT-0116)
+     -
+     -
+     - ``closure.rst``
+   * - closure, build 12 (one ``BUFx16f`` a gate)
+     - solstice_voq
+     - GDS, own clock report (slew 66.5 ps at TT)
+     -
+     -
+     -
+     - 0
+     -
+     -
+     - ``closure.rst``
+   * - closure, build 10 (two ``BUFx12f`` a gate, ``ICGx3``)
+     - solstice_voq
+     - GDS, sign-off clocks
+     -
+     -
+     -
+     - 0
+     -
+     -
+     - ``closure.rst``
+   * - release run, ``make signoff`` on an empty build folder
+     - voq_port
+     - GDS, whole sign-off, SIGNOFF PASS
+     - +45.6
+     - 0
+     - +13.1 (FF)
+     - 0
+     - 0
+     - 2,401
+     - ``closure.rst``
+   * - release run, ``make signoff`` on an empty build folder
+     - solstice_voq
+     - GDS, whole sign-off, SIGNOFF PASS
+     - +15.2
+     - 0
+     - +9.9 (FF)
+     - 0
+     - 0
+     - 5,848
+     - ``closure.rst``
