@@ -84,8 +84,8 @@ estimates:
 The LEF, netlist and SPEF are exact. ``make check-handoff`` also times 12
 named port paths of each slow model (inputs to registers and registers to
 outputs, on every edge) against the routed level with its SPEF, and fails on
-a difference over 10 ps. The largest difference on the top was 0.76 ps, on
-the build of this stop before the final run. The kit set-up script, the run
+a difference over 10 ps. The largest difference on the top was 0.77 ps in
+the release run. The kit set-up script, the run
 records and the sign-off configurations come with the views. The order of
 every scan chain, flop by flop, is written by the layout to
 ``scan_chains.txt`` in each level's results folder.

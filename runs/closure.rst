@@ -6,8 +6,8 @@ candidate table stood 50.98 ps from the mean of the top's port registers at
 SS, against a band of 50 ps. In this stop we found the cause in the trees below
 the candidate table's 256 clock gates, replaced them, and then ran ``make
 signoff`` once from an empty build folder, on a clean clone of commit
-``a71d804``. Both levels gave ``SIGNOFF PASS`` in that run, and every own check
-passed.
+``a71d804``. Both levels gave ``SIGNOFF PASS`` in that run, every own check passed, and
+both passed the release bars afterwards. The release is tagged ``v1.0``.
 
 Cause
 -----
@@ -269,6 +269,15 @@ From the run's logs::
 The clean clone had no locked limits beside it, so this run compared no lock
 (``lock`` is not applicable above). ``signoff lock`` passed on the same
 commit, and the release runs below compared the lock.
+
+Release bars
+~~~~~~~~~~~~
+
+``signoff run signoff/NAME.toml --release`` was then run on each level, in the
+same build, with the locked limits beside the clone and nothing open::
+
+   SIGNOFF PASS voq_port: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS solstice_voq: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 Worst paths
 ~~~~~~~~~~~

@@ -23,46 +23,65 @@ end.
 
 ## Status
 
-The design is **not signed off**. Both levels have been taken to GDS and
-through a whole sign-off run, with the lock compared and the figures recorded
-in `runs/signoff.csv`. The partition gives `SIGNOFF PASS`. The top passes every
-check but one item of `clocks`: one register behind the candidate table's
-clock gates stands 0.98 ps outside the 50 ps port-skew band, and
-`signoff/pending` lists it. Flat timing across both levels, the IR sum and
-every other own check pass. The run records are
-`runs/solstice_voq_third_pass.rst` and `runs/index.rst`.
+Both levels are **signed off**. One `make signoff` on an empty build folder,
+from a clean clone of commit `a71d804`, took both levels to GDS and gave
+`SIGNOFF PASS` for `voq_port` (27 passed) and for `solstice_voq` (28 passed),
+and every own check passed in the same run: flat timing across both levels,
+the IR sum, scan shift, the four-state reset runs, the bench with the design's
+assertions, the partition budgets and the hand-off views read back. The
+figures are recorded in `runs/signoff.csv`, and the run record is
+`runs/closure.rst`. Both levels then passed the sign-off command's release
+bars (`signoff run signoff/NAME.toml --release`: `voq_port` 29 passed,
+`solstice_voq` 30 passed, the lock compared). This is **release 1.0**, tagged
+`v1.0`. The commits after `a71d804` change only records, documents and the CI
+script. `signoff/pending` is empty.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps | met | partition +45.6 ps; top +17.6 ps | sign-off of each level, third pass |
-| hold at SS and FF, 8 ps | met | partition +13.1 ps (FF); top +9.3 ps (FF) | sign-off of each level, third pass |
-| flat timing across both levels | met | setup +17.6 ps at SS, hold +25.0 ps at SS and +9.3 ps at FF, both modes | `make check-flat-timing`, third pass |
-| throughput | 1000 descriptors per 1000 cycles per port | 1000 (`FIGURE desc_per_kcycle`) | bench `+test=workload` |
-| SLVT share | at most 35% of cells | partition 10.1% (placed), top 11.9% (routed) | `make check-slvt-voq_port`, `check-slvt-solstice_voq` |
-| port budgets | north 400, south 500, west 550, AHB 450 ps | constrained and met in both modes | sign-off, sdc and slack |
-| utilization at the floorplan | 52% | partition 52.0%; top regions sized at 52% (W 53.2%, C 52.6% after placement) | floorplans |
-| plain channels | at most 12 um | spine 11.88 um, gaps 2.16 um | `make check-channels` |
-| routing layers | partition M1 to M6, top M1 to M7, supply M8 and M9 | as specified | sign-off, routing |
-| static IR drop | partition 1.0%, top 2.0%, 3% in sum | partition 0.84%; top 1.65% (VDD) and 1.56% (VSS) over the bump plan; sum 2.46% and 2.40% | sign-off, ir; `make check-ir-sum` |
-| power | estimated | partition 29.3 mW; top 243.2 mW for the whole block, 8.5 mW of it the top's own cells (macros' added power included) | sign-off, power |
-| withdrawn 128x64 macro | in no netlist | absent from every netlist under `build/` | `make check-withdrawn` |
-| port latencies | the specification's table | every row checked | bench `+test=latency` |
-| coverage | 90% of lines and branches | partition 100% and 100%; top 99.2% and 98.8% | sign-off, coverage |
-| partition size | about 24,000 cells | 13,789 at synthesis, 16,716 placed and routed | `runs/synth_classes.rst` |
-| top size | about 14,000 cells of its own | 23,367 at synthesis, 40,000 placed and routed | `runs/synth_top.rst` |
+| setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps | met | partition +45.6 ps; top +15.2 ps | release run, sign-off of each level |
+| hold at SS and FF, 8 ps | met | partition +35.9 ps (SS), +13.1 ps (FF); top +25.7 ps (SS), +9.9 ps (FF) | release run, sign-off of each level |
+| flat timing across both levels | met | setup +12.2 ps at SS, hold +25.7 ps at SS and +9.9 ps at FF, both modes | release run, `make check-flat-timing` |
+| port skew, clock-pin slew | 50 ps of the mean; 60 ps at TT | partition 4.4 ps, 26.6 ps; top 22.5 ps, 47.8 ps | release run, sign-off clocks |
+| throughput | 1000 descriptors per 1000 cycles per port | 1000 (`FIGURE desc_per_kcycle`) | release run, bench `+test=workload` |
+| message rate | one message per cycle, apart from the sweep's hold (at least 937.5 per 1000 at 64-cycle ticks) | 967 per 1000 cycles on a saturated one-bank stream (`FIGURE msg_per_kcycle`) | release run, bench `+test=messages` |
+| SLVT share | at most 35% of cells | partition 10.1% (placed), top 12.3% (routed) | release run, `make check-slvt-voq_port`, `check-slvt-solstice_voq` |
+| port budgets | north 400, south 500, west 550, AHB 450 ps | constrained and met in both modes | release run, sign-off sdc and slack |
+| utilization at the floorplan | 52% | partition 52.0%; top regions sized at 52% | floorplans |
+| plain channels | at most 12 um | spine 11.88 um, gaps 2.16 um | release run, `make check-channels` |
+| routing layers | partition M1 to M6, top M1 to M7, supply M8 and M9 | as specified | release run, sign-off routing |
+| static IR drop | partition 1.0%, top 2.0%, 3% in sum | partition 0.82% (VDD), 0.84% (VSS); top 1.65% and 1.56% over the bump plan; sum 2.46% and 2.40% | release run, sign-off ir; `make check-ir-sum` |
+| power | estimated | partition 29.3 mW; 243.6 mW for the whole block (macros' added power included) | release run, sign-off power |
+| withdrawn 128x64 macro | in no netlist | absent from every netlist under `build/` | release run, `make check-withdrawn` |
+| port latencies | the specification's table | every row checked | release run, bench `+test=latency` |
+| coverage | 90% of lines and branches | partition 100% and 100%; top 99.2% and 98.8% | release run, sign-off coverage |
+| mutants | 26 of 30, 14 of 20 in control | partition 30 and 20; top 30 and 19, the survivor being mutant 91, which no port can show (test plan) | release run, sign-off mutants |
+| partition size | about 14,000 cells at synthesis with `NUM_CLASSES` = 3 | 13,789 at synthesis, 16,716 placed and routed | release run |
+| top size | about 23,500 cells of its own at synthesis | 23,367 at synthesis, 39,114 placed and routed | release run |
 | outline | a strip of about 6:1 | die 784.296 x 129.06 um, partition 85.536 x 114.48 um | floorplans |
 
 Figures rest on the typical-only macro models derated by 10%, so every timing
-and power figure is an estimate. The whole design has 173,728 placed cells
-(8 x 16,716 and 40,000) and 88 macros, against the plan's 206,000 cells, because the
-partition came out at 13,789 cells at synthesis with the most classes that
-the specification allows (`runs/synth_classes.rst`).
+and power figure is an estimate. The whole block has 172,842 placed cells
+(8 x 16,716 and 39,114) and 88 macros, against the early estimate of 206,000
+cells. The partition came out at 13,789 cells at synthesis with the most
+classes that the specification allows, and the design was neither padded nor
+cut to meet the estimate (`runs/synth_classes.rst`).
 
 The RTL is frozen at commit 992679b (`rtl/` and `macros/` unchanged since).
-At freeze the die is 784.296 x 129.06 um, the partition 85.536 x 114.48 um,
-and the flat utilization is 46.2% of the die (cells of both levels 25,258 um²,
-88 macros 21,535 um²). From here an RTL change needs a reason from a report, a
-review or a failing test.
+The die is 784.296 x 129.06 um, the partition 85.536 x 114.48 um.
+
+What is open:
+
+- The sign-off bench is built without the design's assertions. They run in
+  `make check-bench-assertions` (all six runs, in the four-state simulator),
+  which CI and `make signoff` both run.
+- The registers behind the top's 256 clock gates still spread over 52.6 ps at
+  SS, from the tree that the tree builder grows to the gates, and the
+  partitions' registers stand 17 ps (nominal, SS) before the mean of the top's
+  registers (`runs/closure.rst`).
+- The top keeps about 4,000 hold buffers, most of them on pass-through ports
+  whose minimum budget is 0 under 5% OCV.
+- The hand-off GDS draws the register files and the route table from their
+  LEF abstracts, because the kit has no layout for them.
 
 The runs and their records are in `runs/` (`runs/index.rst` has the table).
 
@@ -82,20 +101,37 @@ The runs and their records are in `runs/` (`runs/index.rst` has the table).
 ## Building and testing
 
 The test command is `make ci`. It runs the sign-off command's lock, design,
-bench, coverage and mutant checks at both levels, the project's own checks on their bad
-inputs, the four-state reset runs, the partition's flow through placement, the
-equivalence check of its placed netlist against the RTL, the scan shift through
-the partition's chains, the early sign-off run of each level and the
-placed-design checks, and ends with a line `N passed, N failed`.
+bench, coverage and mutant checks at both levels, the project's own checks on
+their bad inputs, the top's bench again with the design's assertions
+(`make check-bench-assertions`), the partition budgets, the four-state reset
+runs, the partition's flow through placement, the equivalence check of its
+placed netlist against the RTL, the scan shift through the partition's
+chains, the early sign-off run of each level and the placed-design checks,
+and ends with a line `N passed, N failed`. The sign-off command builds the
+bench without the design's assertions, so only `make check-bench-assertions`
+checks them.
 
 `make` rebuilds every result from a clean checkout and gathers the hand-off
-views of both levels in `build/handoff/` (GDS, abstract, Liberty for each
-corner, netlist, SPEF and SDC). `make signoff` takes both levels to GDS, runs
-the sign-off command on each, recording its figures in `runs/signoff.csv`,
-and then the project's own checks (scan shift, four-state reset, flat timing,
-IR sum, bump plan and the rest).
-Build results go to `build/`, which may be a link to a folder elsewhere.
+views of both levels in `build/handoff/` (GDS with the macros drawn from their
+abstracts, LEF, Liberty for each corner, netlist, SPEF and each mode's SDC per
+corner). `make signoff` takes both levels to GDS, runs the sign-off command on
+each, recording its figures in `runs/signoff.csv`, and then the project's own
+checks (flat timing, IR sum, scan shift, four-state reset, bench with
+assertions, partition budgets, the top's clock report, and the hand-off views
+read back). Build results go to `build/`, which may be a link to a folder
+elsewhere.
+
+The flow never reads the installed ASAP7 platform. `make kit` runs
+`flow/kit_setup.sh`, which copies `$FLOW_HOME/platforms/asap7` to
+`build/kit/asap7` and removes every view of the withdrawn 128x64 register file
+`fakeregfile_128x64` (LEF, Liberty and Verilog model), stopping with an error
+if one is left. It then writes a checksum manifest, `build/kit/asap7.sha256`,
+which changes only when the copy's content does, and every later step and
+both sign-off configurations read that copy. `make check-withdrawn` fails if
+any netlist or DEF under `build/` names the withdrawn macro. The integration
+notes (`doc/integration.rst`) give the details.
 
 The project needs the installed sign-off command `signoff`, which judges the
 design (only `SIGNOFF PASS` is signed off), OpenROAD-flow-scripts with the
-ASAP7 platform, Verilator, and the tools listed in `tools/README.rst`.
+ASAP7 platform, Verilator, KLayout's Python module, and the tools listed in
+`tools/README.rst`, which also says which tool runs each step.
