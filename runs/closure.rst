@@ -190,6 +190,46 @@ specification's table, the constraints and the sign-off configuration must
 agree, and ``make check-partition-budgets`` fails where they do not. It failed
 on the old configuration, whose ``port_*`` inputs said 440 ps.
 
+Before and after
+----------------
+
+Build 7 is the third pass's last top, signed off whole. The release is this
+stop's ``make signoff``. The partition did not change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Build 7
+     - Release
+   * - top port skew, SS
+     - 50.98 ps (fail)
+     - 22.5 ps
+   * - top clock-pin slew, TT
+     - under 60 ps
+     - 47.8 ps
+   * - top insertion at the port registers, SS
+     - 535.9 ps
+     - 503.1 ps
+   * - gated registers' spread, SS and FF
+     - 101.7 and 57.5 ps
+     - 52.6 and 26.9 ps
+   * - hold buffers of the top
+     - 4,521
+     - 4,047
+   * - top placed cells, cell area
+     - 40,000, 6,050 um²
+     - 39,114, 5,848 um²
+   * - top setup SS, hold FF
+     - +17.6, +9.3 ps
+     - +15.2, +9.9 ps
+   * - partition setup SS, hold FF
+     - +45.6, +13.1 ps
+     - +45.6, +13.1 ps
+   * - flat setup SS, hold SS, hold FF
+     - +17.6, +25.0, +9.3 ps
+     - +12.2, +25.7, +9.9 ps
+
 Release run
 -----------
 
