@@ -98,7 +98,7 @@ check-bad-inputs:
 	checks/expect_failure.sh "cannot read" -- \
 		$(CHECK_PYTHON) flow/solstice_voq/bump_sources.py $(BAD_CASES)/checks_missing/floorplan.def \
 		$(BUMP_OFFSETS) --check signoff/solstice_voq.toml
-	checks/expect_failure.sh "port_valid input: specification 530 ps, constraints 530 ps, sign-off configuration 440 ps" -- \
+	checks/expect_failure.sh "port_valid input func: specification 530 ps, constraints 530 ps, sign-off configuration 440 ps" -- \
 		$(PARTITION_BUDGETS) --config $(BAD_CASES)/checks_partition_budgets/voq_port.toml
 	checks/expect_failure.sh "cannot read" -- \
 		$(PARTITION_BUDGETS) --config $(BAD_CASES)/checks_missing/voq_port.toml

@@ -7,6 +7,7 @@ import tomllib
 
 MISSED = 1
 CANNOT_RUN = 2
+MODES = ("func", "shift")
 
 
 class CannotRun(Exception):
@@ -21,8 +22,13 @@ def read(path):
         raise CannotRun(f"cannot read {path}: {error.strerror}")
 
 
+def figure(text):
+    return int(text.replace(",", ""))
+
+
 # SPECIFICATION
-# The table under "Partition budgets": port names, direction, budget in ps.
+# The table under "Partition budgets": port names, direction, budget in ps,
+# one for both modes or one for each.
 def spec_rows(path):
     text = read(path)
     start = text.find("\nPartition budgets\n")
@@ -39,29 +45,46 @@ def spec_rows(path):
         if len(cells) != 4:
             raise CannotRun(f"unparsed row of the partition budgets: {cells}")
         names, direction, _, budget = cells
-        if budget == "shift mode only":
-            continue
         found = re.fullmatch(r"([0-9,]+) ps", budget)
-        if not found or direction not in ("input", "output"):
+        by_mode = re.fullmatch(r"([0-9,]+) ps \(``func``\), ([0-9,]+) ps \(``shift``\)", budget)
+        if found:
+            figures = {mode: figure(found.group(1)) for mode in MODES}
+        elif by_mode:
+            figures = {"func": figure(by_mode.group(1)), "shift": figure(by_mode.group(2))}
+        else:
+            raise CannotRun(f"unparsed row of the partition budgets: {cells}")
+        if direction not in ("input", "output"):
             raise CannotRun(f"unparsed row of the partition budgets: {cells}")
         ports = re.findall(r"``([^`]+)``", names)
         if not ports:
             raise CannotRun(f"row without port names: {cells}")
-        rows.append((ports, direction, int(found.group(1).replace(",", ""))))
+        rows.append((ports, direction, figures))
     if not rows:
         raise CannotRun(f"no budgets in the partition budgets table of {path}")
     return rows
 
 
 # CONSTRAINTS
-# port_budget $outside PATTERN INPUT OUTPUT, outside the shift-mode branch.
+# port_budget $outside PATTERN INPUT OUTPUT, in both modes or inside a branch
+# on $sdc_mode.
 def sdc_budgets(path):
     budgets = []
+    modes = set(MODES)
     for line in read(path).splitlines():
+        branch = re.match(r'\s*if \{\$sdc_mode eq "(\w+)"\} \{\s*$', line)
+        if branch:
+            modes = {branch.group(1)}
+            continue
+        if re.match(r"\s*\} else \{\s*$", line):
+            modes = set(MODES) - modes
+            continue
+        if re.match(r"\}\s*$", line):
+            modes = set(MODES)
+            continue
         found = re.match(r"\s*port_budget \$outside (\{[^}]*\}|\S+) (\d+) (\d+)\s*$", line)
-        if found and "scan_" not in found.group(1):
+        if found:
             patterns = found.group(1).strip("{}").split()
-            budgets.append((patterns, int(found.group(2)), int(found.group(3))))
+            budgets.append((patterns, set(modes), int(found.group(2)), int(found.group(3))))
     if not budgets:
         raise CannotRun(f"no port_budget lines in {path}")
     return budgets
@@ -73,29 +96,28 @@ def toml_budgets(path):
         config = tomllib.loads(read(path))
     except tomllib.TOMLDecodeError as error:
         raise CannotRun(f"cannot parse {path}: {error}")
-    entries = [entry for entry in config.get("timing", {}).get("port", [])
-               if "func" in entry.get("modes", ["func"])]
+    entries = config.get("timing", {}).get("port", [])
     if not entries:
         raise CannotRun(f"no [[timing.port]] entries in {path}")
     return entries
 
 
-def sdc_figure(budgets, port, direction):
-    for patterns, input_delay, output_delay in budgets:
-        if any(fnmatch.fnmatchcase(port, pattern) for pattern in patterns):
+def sdc_figure(budgets, port, direction, mode):
+    for patterns, modes, input_delay, output_delay in budgets:
+        if mode in modes and any(fnmatch.fnmatchcase(port, pattern) for pattern in patterns):
             return input_delay if direction == "input" else output_delay
     return None
 
 
 # A named entry tightens "*", so the last one that matches binds.
-def toml_figure(entries, port, direction):
-    figure = None
+def toml_figure(entries, port, direction, mode):
+    found = None
     for entry in entries:
-        if fnmatch.fnmatchcase(port, entry["name"]):
+        if mode in entry.get("modes", MODES) and fnmatch.fnmatchcase(port, entry["name"]):
             key = "input_ns" if direction == "input" else "output_ns"
             if key in entry:
-                figure = round(entry[key][1] * 1000)
-    return figure
+                found = round(entry[key][1] * 1000)
+    return found
 
 
 def main():
@@ -113,17 +135,19 @@ def main():
         return CANNOT_RUN
 
     faults = 0
-    for ports, direction, budget in rows:
+    for ports, direction, figures in rows:
         for port in ports:
             sample = port.replace("*", "x")
-            sdc = sdc_figure(budgets, sample, direction)
-            config = toml_figure(entries, sample, direction)
-            if sdc != budget or config != budget:
-                print(f"FAIL  {port} {direction}: specification {budget} ps, constraints {sdc} ps, "
-                      f"sign-off configuration {config} ps")
-                faults += 1
-            else:
-                print(f"PASS  {port} {direction}: {budget} ps")
+            for mode in MODES:
+                budget = figures[mode]
+                sdc = sdc_figure(budgets, sample, direction, mode)
+                config = toml_figure(entries, sample, direction, mode)
+                if sdc != budget or config != budget:
+                    print(f"FAIL  {port} {direction} {mode}: specification {budget} ps, constraints {sdc} ps, "
+                          f"sign-off configuration {config} ps")
+                    faults += 1
+                else:
+                    print(f"PASS  {port} {direction} {mode}: {budget} ps")
     if faults:
         print(f"FAIL: {faults} partition budgets differ between the specification, the constraints "
               "and the sign-off configuration")

@@ -1127,10 +1127,14 @@ one hardened block, so each figure is taken at the farthest partition
      - output
      - 520 + 30
      - 550 ps
-   * - ``scan_en``, ``scan_in``, ``scan_out``
-     -
-     -
-     - shift mode only
+   * - ``scan_en``, ``scan_in``
+     - input
+     - 100 + 550 in ``func``, 5,000 + 550 in ``shift``
+     - 650 ps (``func``), 5,550 ps (``shift``)
+   * - ``scan_out``
+     - output
+     - 100 + 550 in ``func``, 5,000 + 550 in ``shift``
+     - 650 ps (``func``), 5,550 ps (``shift``)
 
 The partition's constraints (``flow/constraints/voq_port.sdc``) and its
 sign-off configuration use exactly these budgets, and ``make
