@@ -8,6 +8,9 @@ ORFS_SOLSTICE_VOQ += CTS_ARGS="-no_timing -max_skew 40"
 # The repairs after the tree read the layout tool's own settings.
 ORFS_SOLSTICE_VOQ += TOP_REPAIR_SETTINGS=$(abspath tools/top_repair.tcl)
 
+# Global route estimates parasitics by the extraction rules.
+ORFS_SOLSTICE_VOQ += TOP_ESTIMATE_SETTINGS=$(abspath tools/top_estimates.tcl)
+
 # The top's views read the partition's model of the same corner.
 $(SOLSTICE_VOQ_VIEW_FILES) &: $(SOLSTICE_VOQ_RESULTS)/6_final.def $(VOQ_PORT_VIEW_FILES) flow/views.tcl
 	rm -rf $(SOLSTICE_VOQ_VIEWS) && mkdir -p $(SOLSTICE_VOQ_VIEWS)
