@@ -276,11 +276,344 @@ proc write_clock_balance {report title} {
     }
     puts $channel [format "%s: partition registers %.1f (%.1f to %.1f)" $corner [mean $all] \
       [tcl::mathfunc::min {*}$all] [tcl::mathfunc::max {*}$all]]
+    set top {}
     dict for {branch corners} $registers {
       set values [dict get $corners $corner]
+      lappend top {*}$values
       puts $channel [format "  %-24s %5d registers %7.1f (%.1f to %.1f)" $branch [llength $values] \
         [mean $values] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
     }
+    puts $channel [format "  %-24s %5d registers %7.1f, %+.1f against the partitions" "all" [llength $top] \
+      [mean $top] [expr {[mean $top] - [mean $all]}]]
   }
   close $channel
+}
+
+# GATED LEAVES
+# The placer spreads the 16 registers of a clock gate over 20 to 110 um, so
+# the gates and the leaf buffers below them see loads that differ by a factor
+# of four, and the gated registers spread over 60 ps at SS. The gates are
+# sized first, each to the size whose output arrival lies nearest the latest
+# that the slowest gate reaches at its largest size, and then the leaves
+# below them in the same way, by their registers' mean arrival. A size that
+# leaves a clock pin with an edge slower than the limit is not taken.
+proc load_arrivals {inst output} {
+  set arrivals {}
+  set slew 0
+  foreach iterm [[[$inst findITerm $output] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      lappend arrivals [get_property $pin arrival_max_rise]
+      set slew [expr {max($slew, [get_property $pin slew_max_rise])}]
+    }
+  }
+  return [list [mean $arrivals] $slew]
+}
+
+proc size_to_target {insts output masters max_slew} {
+  set db [ord::get_db]
+  set choices {}
+  foreach inst $insts {
+    set original [$inst getMaster]
+    set reached {}
+    foreach name $masters {
+      $inst swapMaster [$db findMaster $name]
+      lassign [load_arrivals $inst $output] arrival slew
+      if {$slew <= $max_slew || $name eq [lindex $masters end]} {
+        lappend reached [list $name $arrival]
+      }
+    }
+    $inst swapMaster $original
+    dict set choices $inst $reached
+  }
+  set target [tcl::mathfunc::max {*}[lmap reached [dict values $choices] {
+    tcl::mathfunc::min {*}[lmap choice $reached {lindex $choice 1}]
+  }]]
+  set arrivals {}
+  dict for {inst reached} $choices {
+    set best [lindex [lsort -real -index 1 [lmap choice $reached {
+      list [lindex $choice 0] [expr {abs([lindex $choice 1] - $target)}]
+    }]] 0 0]
+    $inst swapMaster [$db findMaster $best]
+    lappend arrivals [lindex [load_arrivals $inst $output] 0]
+  }
+  return [list $target [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+}
+
+proc balance_gated_leaves {} {
+  set block [ord::get_db_block]
+  set gates {}
+  set leaves {}
+  foreach inst [$block getInsts] {
+    if {![regexp {^clk_gate_leaf[0-9]+$} [$inst getName]]} {
+      continue
+    }
+    lappend leaves $inst
+    set gate $inst
+    while {$gate eq $inst || [is_delay_cell $gate]} {
+      foreach iterm [[[$gate findITerm A] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set gate [$iterm getInst]
+        }
+      }
+    }
+    if {$gate ni $gates} {
+      lappend gates $gate
+    }
+  }
+  set max_slew $::env(TOP_CLOCK_LEAF_SLEW)
+  foreach inst [concat $gates $leaves] {
+    $inst setPlacementStatus PLACED
+    $inst setDoNotTouch 0
+  }
+  lassign [size_to_target $gates GCLK $::env(TOP_CLOCK_GATE_SIZES) $max_slew] target low high
+  utl::info FLW 944 "[llength $gates] clock gates sized to [format %.1f $target] ps: leaf inputs\
+    [format %.1f $low] to [format %.1f $high] ps"
+  lassign [size_to_target $leaves Y $::env(TOP_CLOCK_LEAF_SIZES) $max_slew] target low high
+  utl::info FLW 945 "[llength $leaves] gate leaves sized to [format %.1f $target] ps: register means\
+    [format %.1f $low] to [format %.1f $high] ps"
+  detailed_placement
+  foreach inst [concat $gates $leaves] {
+    $inst setPlacementStatus FIRM
+  }
+  foreach inst $leaves {
+    $inst setDoNotTouch 1
+  }
+}
+
+# TRIM AT GLOBAL ROUTE
+# The tree step balances on placement estimates, and the routed top's
+# registers came out 27 to 32 ps after the partitions' at SS all the same. At
+# global route the estimates follow the routed layers, so each branch's delay
+# cells, and the trunk's, are counted again there, and may also come out.
+proc find_clock_branches {} {
+  global clock_branch_of_net
+  set ::clock_branches {}
+  set ::clock_branch_nets {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[regexp {^clk_(west|centre|east)(_gates)?$} $name]} {
+      lappend ::clock_branches $name
+      set net [[$inst findITerm Y] getNet]
+      lappend ::clock_branch_nets [$net getName]
+      set clock_branch_of_net([$net getName]) $name
+    }
+  }
+}
+
+# The delay cells in front of a load pin, nearest the load last.
+proc delay_chain {load} {
+  set chain {}
+  set net [$load getNet]
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![is_delay_cell $driver]} {
+      break
+    }
+    set chain [linsert $chain 0 $driver]
+    set net [[$driver findITerm A] getNet]
+  }
+  return $chain
+}
+
+proc remove_delay_chain {load} {
+  set chain [delay_chain $load]
+  if {[llength $chain] == 0} {
+    return
+  }
+  set source [[[lindex $chain 0] findITerm A] getNet]
+  set source_untouchable [$source isDoNotTouch]
+  set load_inst [$load getInst]
+  set untouchable [$load_inst isDoNotTouch]
+  set nets [lmap inst $chain {[$inst findITerm Y] getNet}]
+  foreach object [concat $source $load_inst $chain $nets] {
+    $object setDoNotTouch 0
+  }
+  $load disconnect
+  $load connect $source
+  foreach inst $chain {
+    odb::dbInst_destroy $inst
+  }
+  foreach net $nets {
+    odb::dbNet_destroy $net
+  }
+  $load_inst setDoNotTouch $untouchable
+  $source setDoNotTouch $source_untouchable
+}
+
+# The first cells of the trunk's two halves, whose delay cells delay every
+# partition alike.
+proc is_delay_cell {inst} {
+  return [expr {[string match *_delay* [$inst getName]] &&
+    [[$inst getMaster] getName] eq $::env(TOP_CLOCK_DELAY_CELL)}]
+}
+
+proc trunk_loads {} {
+  set loads {}
+  foreach iterm [[[ord::get_db_block] findNet clk_root_net] getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set load $iterm
+    while {[is_delay_cell [$load getInst]]} {
+      foreach next [[[[$load getInst] findITerm Y] getNet] getITerms] {
+        if {[$next isInputSignal]} {
+          set load $next
+        }
+      }
+    }
+    if {[string match clk_trunk* [[$load getInst] getName]]} {
+      lappend loads $load
+    }
+  }
+  return $loads
+}
+
+# Every combination of counts within the given ranges, one per branch.
+proc count_choices {ranges} {
+  if {[llength $ranges] == 0} {
+    return [list {}]
+  }
+  lassign [lindex $ranges 0] low high
+  set choices {}
+  foreach rest [count_choices [lrange $ranges 1 end]] {
+    for {set count $low} {$count <= $high} {incr count} {
+      lappend choices [concat $count $rest]
+    }
+  }
+  return $choices
+}
+
+proc trim_clock_branches {} {
+  set block [ord::get_db_block]
+  find_clock_branches
+  set corners $::env(CORNERS)
+  set before [branch_means]
+
+  # One delay cell's delay at each corner, from the cells in place
+  foreach corner $corners {
+    set delays {}
+    foreach inst [$block getInsts] {
+      if {[is_delay_cell $inst]} {
+        set name [$inst getName]
+        lappend delays [expr {[clock_arrival [get_pins $name/Y] $corner] - [clock_arrival [get_pins $name/A] $corner]}]
+      }
+    }
+    if {[llength $delays] == 0} {
+      utl::error FLW 946 "no clock delay cell to measure at $corner"
+    }
+    dict set steps $corner [mean $delays]
+  }
+
+  # Arrivals with no delay cells. The west half of the trunk feeds the four
+  # western partitions, the east half the others.
+  set trunk [lsort -command {apply {{a b} {string compare [[$a getInst] getName] [[$b getInst] getName]}}} [trunk_loads]]
+  set half_counts [lmap load $trunk {llength [delay_chain $load]}]
+  set trunk_count [lindex $half_counts 0]
+  set partitions [partition_arrivals]
+  set names [lsort -dictionary [dict keys $partitions]]
+  set halves {}
+  foreach name $names {
+    lappend halves [expr {[llength $halves] < [llength $names] / 2 ? 0 : 1}]
+  }
+  set counts {}
+  foreach branch $::clock_branches {
+    dict set counts $branch [llength [delay_chain [[$block findInst $branch] findITerm A]]]
+  }
+  set bases {}
+  foreach corner $corners {
+    set step [dict get $steps $corner]
+    set half_bases {{} {}}
+    foreach name $names half $halves {
+      lset half_bases $half end+1 [expr {[dict get $partitions $name $corner] - [lindex $half_counts $half] * $step}]
+    }
+    dict set bases $corner partitions [mean [concat {*}$half_bases]]
+    dict set bases $corner half0 [mean [lindex $half_bases 0]]
+    dict set bases $corner half1 [mean [lindex $half_bases 1]]
+    foreach branch $::clock_branches {
+      dict set bases $corner $branch [expr {[dict get $before $corner $branch] - [dict get $counts $branch] * $step}]
+    }
+  }
+
+  # The trunk count, and each branch's, that bring the mean of the top's
+  # registers nearest the partitions' at every corner. A branch's own error
+  # counts a fifth as much, and each cell a little, so that no branch strays
+  # far and the fewest cells serve.
+  set weights {}
+  dict for {branch by_corner} [register_arrivals] {
+    dict set weights $branch [llength [dict get $by_corner [lindex $corners 0]]]
+  }
+  set total [tcl::mathop::+ {*}[dict values $weights]]
+  set best {}
+  set branches $::clock_branches
+  set ranges [lmap branch $branches {
+    set low [expr {max(0, [dict get $counts $branch] - 4)}]
+    list $low [expr {[dict get $counts $branch] + 4}]
+  }]
+  for {set trunk_new [expr {max(0, $trunk_count - 2)}]} {$trunk_new <= $trunk_count + 2} {incr trunk_new} {
+    foreach choice [count_choices $ranges] {
+      set mean_error 0
+      set branch_error 0
+      foreach corner $corners {
+        set step [dict get $steps $corner]
+        set target [expr {[dict get $bases $corner partitions] + $trunk_new * $step}]
+        set sum 0
+        foreach branch $branches count $choice {
+          set arrival [expr {[dict get $bases $corner $branch] + $count * $step}]
+          set sum [expr {$sum + [dict get $weights $branch] * $arrival}]
+          set branch_error [expr {max($branch_error, abs($arrival - $target))}]
+        }
+        set mean_error [expr {max($mean_error, abs($sum / $total - $target))}]
+      }
+      set cost [expr {$mean_error + 0.2 * $branch_error + 0.01 * ($trunk_new + [tcl::mathop::+ {*}$choice])}]
+      if {[dict size $best] == 0 || $cost < [dict get $best cost]} {
+        set best [dict create cost $cost trunk $trunk_new counts [dict create {*}[concat {*}[lmap branch $branches count $choice {
+          list $branch $count
+        }]]] mean $mean_error]
+      }
+    }
+  }
+
+  # Each half of the trunk then gets the count that brings its own
+  # partitions nearest the target at the first corner. The spine's signal
+  # wires load the east half more than the west.
+  set corner [lindex $corners 0]
+  set step [dict get $steps $corner]
+  set target [expr {[dict get $bases $corner partitions] + [dict get $best trunk] * $step}]
+  set half_new [lmap half {half0 half1} {
+    expr {max(0, int(round(($target - [dict get $bases $corner $half]) / $step)))}
+  }]
+
+  # New chains
+  set ::clock_delay_cells {}
+  foreach load $trunk count $half_counts count_new $half_new {
+    if {$count_new != $count} {
+      remove_delay_chain $load
+      if {$count_new > 0} {
+        delay_load [[$load getInst] getName]_trim $load $count_new
+      }
+    }
+  }
+  dict for {branch count} [dict get $best counts] {
+    if {$count != [dict get $counts $branch]} {
+      set load [[$block findInst $branch] findITerm A]
+      remove_delay_chain $load
+      if {$count > 0} {
+        delay_load ${branch}_trim $load $count
+      }
+    }
+  }
+  utl::info FLW 947 "trunk delay cells [join $half_counts /] to [join $half_new /], mean error\
+    [format %.1f [dict get $best mean]] ps, branches\
+    [join [lmap branch $::clock_branches {format "%s %d to %d" $branch [dict get $counts $branch] \
+    [dict get $best counts $branch]}] {, }]"
+  detailed_placement
+  foreach inst $::clock_delay_cells {
+    $inst setPlacementStatus FIRM
+  }
 }

@@ -12,6 +12,10 @@ set report $::env(REPORTS_DIR)/4_cts_timing.rpt
 file delete $report
 write_clock_balance $report "TREE AS BUILT"
 
+balance_gated_leaves
+estimate_parasitics -placement
+write_clock_balance $report "GATED LEAVES SIZED"
+
 set ::clock_delay_cells {}
 balance_clock_branches
 detailed_placement
@@ -33,10 +37,12 @@ estimate_parasitics -placement
 write_timing_summary $report "BEFORE REPAIR"
 
 # REPAIR
+# Setup alone is repaired here. Hold waits for global route, where the clock's
+# delay cells are counted again and the estimates follow extraction.
 if {[info exists ::env(TOP_REPAIR_SETTINGS)]} {
   source $::env(TOP_REPAIR_SETTINGS)
 }
-repair_timing_helper
+repair_timing_helper -setup
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

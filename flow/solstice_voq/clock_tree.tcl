@@ -122,9 +122,18 @@ proc trunk_branch {name pins from_x input_net masters y spacing} {
     [trunk_branch ${name}1 [lrange $pins $half end] $node_x $net $masters $y $spacing]]
 }
 
+# Each half of the trunk can first run away from its partitions and back, as
+# wire in place of the delay cells that the balance puts in front of it.
+# Delay cells scale by 2.05 from FF to SS, against 1.7 for the branches, so
+# they leave the partitions some ps early at FF.
+set detour [dbu [expr {$::env(TOP_CLOCK_TRUNK_DETOUR) / 2.0}]]
 set pair_nodes {}
-foreach {name first last} {clk_trunk0 0 3 clk_trunk1 4 7} {
-  lappend pair_nodes {*}[trunk_branch $name [lrange $partition_pins $first $last] $root_x $root_net \
+foreach {name first last turn} [list clk_trunk0 0 3 [expr {$root_x + $detour}] clk_trunk1 4 7 [expr {$root_x - $detour}]] {
+  set pins [lrange $partition_pins $first $last]
+  set node_x [expr {([lindex $pins 0 0] + [lindex $pins end 0]) / 2}]
+  set net [repeated_wire ${name}_detour $trunk_master [list $root_x $turn $node_x] $trunk_y $root_net \
+    $repeater_spacing]
+  lappend pair_nodes {*}[trunk_branch $name $pins $node_x $net \
     [list $trunk_master $node_master] $trunk_y $repeater_spacing]
 }
 
@@ -254,6 +263,57 @@ foreach gated_net $gated_nets {
     }
     incr leaf_index
   }
+  $gated_net setDoNotTouch 1
+}
+
+# GATE TREE
+# The clock gates of a region hang on cluster buffers, each at the middle of
+# 16 gates, and the region's gate branch buffer stands at the middle of all
+# its gates and drives the clusters. The tree builder grew four levels of
+# small buffers down to the gates instead, whose routed arrivals spread over
+# 55 ps at SS against 13 ps in its own estimate.
+proc split_in_halves {iterms size} {
+  if {[llength $iterms] <= $size} {
+    return [list $iterms]
+  }
+  set xs [lmap iterm $iterms {lindex [[$iterm getInst] getLocation] 0}]
+  set ys [lmap iterm $iterms {lindex [[$iterm getInst] getLocation] 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis [expr {$width > $height ? 0 : 1}]
+  set sorted [lmap pair [lsort -integer -index 0 [lmap iterm $iterms {
+    list [lindex [[$iterm getInst] getLocation] $axis] $iterm
+  }]] {lindex $pair 1}]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_in_halves [lrange $sorted 0 $half-1] $size] \
+    [split_in_halves [lrange $sorted $half end] $size]]
+}
+
+set cluster_master [$db findMaster BUFx16f_ASAP7_75t_R]
+set gate_branches {}
+set cluster_index 0
+dict for {branch net} $branch_nets {
+  if {![string match *_gates $branch]} {
+    continue
+  }
+  lappend gate_branches $branch
+  set gate_pins [lmap iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set iterm
+  }]
+  set branch_inst [$block findInst $branch]
+  $branch_inst swapMaster $node_master
+  lassign [middle $gate_pins] x y
+  $branch_inst setLocation [expr {$x - [$node_master getWidth] / 2}] $y
+  foreach cluster [split_in_halves $gate_pins $::env(TOP_CLOCK_GATE_CLUSTER)] {
+    lassign [middle $cluster] x y
+    set cluster_net [clock_buffer clk_gate_cluster$cluster_index $cluster_master $x $y $net]
+    foreach iterm $cluster {
+      $iterm disconnect
+      $iterm connect $cluster_net
+    }
+    incr cluster_index
+  }
 }
 
 # REGIONS
@@ -274,25 +334,26 @@ foreach region [$block getRegions] {
 # because the tree builder otherwise moves them along the spine, up to 340 um
 # in one trial. They and every net between them are marked untouchable once
 # wired, so that the tree builder and the repairs leave them as they are.
-# The branch nets stay free for the tree builder.
+# The branch nets that get a tree stay free for the tree builder.
+set tree_branch_nets [dict values [dict remove $branch_nets {*}$gate_branches]]
 detailed_placement
 foreach inst $::clock_trunk_cells {
   $inst setPlacementStatus FIRM
   $inst setDoNotTouch 1
   set net [[$inst findITerm Y] getNet]
-  if {$net ni [dict values $branch_nets]} {
+  if {$net ni $tree_branch_nets} {
     $net setDoNotTouch 1
   }
 }
 global_connect
 
 # TREES
-# The tree builder grows a tree on each branch net, down to the registers and
-# the clock gates. Without the list it would buffer the trunk again. The trees get no
+# The tree builder grows a tree on each register branch net. Without the list
+# it would buffer the trunk again. The trees get no
 # non-default rule: with double spacing on 820 clock nets, global routing
 # asked up to 142% of the vertical tracks in W and overflowed by 25,000
 # tracks. Without it, 8 gcell edges stayed over their adjusted capacity.
-set tree_nets [lmap net [dict values $branch_nets] {$net getName}]
+set tree_nets [lmap net $tree_branch_nets {$net getName}]
 set ::env(CTS_ARGS) [concat [list -clk_nets $tree_nets -apply_ndr none] [env_var_or_empty CTS_ARGS]]
 set ::clock_branches [dict keys $branch_nets]
 set ::clock_branch_nets {}

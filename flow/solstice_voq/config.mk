@@ -96,13 +96,34 @@ export SETUP_SLACK_MARGIN     = 10
 # the next run.
 export HOLD_SLACK_MARGIN      = 10
 
+# Hold buffers come out again after global route where 2 ps beyond the
+# margins remain without them (hold_recovery.tcl).
+export TOP_HOLD_SPARE         = 2
+
 # The trunk gets a repeater every 100 um or less. The delay cell is a small
 # buffer of about 23 ps at SS and 11 ps at FF.
 export TOP_CLOCK_REPEATER_SPACING = 100
+# The trunk's detour is left out. With 120 um, which would have replaced the
+# trunk's delay cells, global route overflowed at the south band's west end.
+export TOP_CLOCK_TRUNK_DETOUR     = 0
 export TOP_CLOCK_DELAY_CELL       = BUFx2_ASAP7_75t_R
 export TOP_CLOCK_DELAY_STEP       = 23
 
+# A cluster buffer drives 16 of the candidate table's clock gates. Gates and
+# their leaf buffers are sized from these lists, to clock edges of 70 ps at
+# SS at most in the estimate. At 80 ps the routed leaves reached 59.3 ps at
+# TT, against the limit of 60.
+export TOP_CLOCK_GATE_CLUSTER     = 16
+export TOP_CLOCK_GATE_SIZES       = ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R ICGx5_ASAP7_75t_R
+export TOP_CLOCK_LEAF_SIZES       = BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx10_ASAP7_75t_R \
+                                    BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R
+export TOP_CLOCK_LEAF_SLEW        = 70
+
 # ROUTING
+# The south band's west end, under u_port0, is the tightest spot of the die:
+# 1,395 nets cross into it over 1,716 tracks. The router gets 100 rounds
+# there. Small changes to the clock tree left it at 170 to 230% all the same.
+export GLOBAL_ROUTE_ARGS     = -congestion_iterations 100 -congestion_report_iter_step 5 -verbose
 export PRE_GLOBAL_ROUTE_TCL  = $(TOP_FLOW)/global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/save_global_route.tcl
 export POST_DETAIL_ROUTE_TCL = $(TOP_FLOW)/save_detail_route.tcl

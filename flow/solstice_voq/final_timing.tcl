@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] .. voq_port timing_summary.tcl]
+source [file join [file dirname [info script]] clock_balance.tcl]
 
 # PARASITICS BY CORNER
 # The kit has one set of extraction rules. The file is read for each corner by
@@ -18,3 +19,8 @@ file delete $report
 write_timing_summary $report "FINAL, EXTRACTED"
 report_clock_skew >> $report
 report_clock_skew -hold >> $report
+
+# CLOCK BALANCE
+# Midway arrivals, as the tree step and global route count them.
+find_clock_branches
+write_clock_balance $report "FINAL, EXTRACTED"

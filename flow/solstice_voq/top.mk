@@ -72,12 +72,12 @@ $(SOLSTICE_VOQ_RESULTS)/3_5_place_dp.def $(SOLSTICE_VOQ_RESULTS)/3_6_place_repai
 # settings, and restarts from the saved database of that stage. The timing
 # summary is the partition flow's.
 SOLSTICE_VOQ_SUMMARY      := flow/voq_port/timing_summary.tcl
-SOLSTICE_VOQ_CTS_FILES    := tools/top_repair.tcl $(addprefix flow/solstice_voq/,clock_tree.tcl clock_repair.tcl clock_balance.tcl \
+SOLSTICE_VOQ_CTS_FILES    := tools/top_repair.tcl tools/top_estimates.tcl $(addprefix flow/solstice_voq/,clock_tree.tcl clock_repair.tcl clock_balance.tcl \
 	scan_enable.tcl) $(SOLSTICE_VOQ_SUMMARY)
-SOLSTICE_VOQ_GRT_FILES    := tools/top_repair.tcl $(addprefix flow/solstice_voq/,global_route.tcl save_global_route.tcl \
-	scan_enable.tcl) $(SOLSTICE_VOQ_SUMMARY)
+SOLSTICE_VOQ_GRT_FILES    := tools/top_repair.tcl tools/top_estimates.tcl $(addprefix flow/solstice_voq/,global_route.tcl save_global_route.tcl \
+	clock_balance.tcl hold_recovery.tcl scan_enable.tcl) $(SOLSTICE_VOQ_SUMMARY)
 SOLSTICE_VOQ_ROUTE_FILES  := $(addprefix flow/solstice_voq/,save_detail_route.tcl save_fill.tcl)
-SOLSTICE_VOQ_FINAL_FILES  := $(addprefix flow/solstice_voq/,supply_layers.tcl final_timing.tcl) \
+SOLSTICE_VOQ_FINAL_FILES  := $(addprefix flow/solstice_voq/,supply_layers.tcl final_timing.tcl clock_balance.tcl) \
 	$(SOLSTICE_VOQ_SUMMARY)
 
 $(BUILD)/solstice_voq/cts.inputs: $(SOLSTICE_VOQ_RESULTS)/3_6_place_repair_timing.def $(TOP_SDC) \
@@ -169,3 +169,18 @@ report-clock-groups: $(SOLSTICE_VOQ_RESULTS)/6_final.def $(VOQ_PORT_VIEW_FILES) 
 			|| (tail -20 $(BUILD)/solstice_voq/clock_groups_$$corner.log; false); \
 		echo "$$corner"; cat $(BUILD)/solstice_voq/clock_groups_$$corner.txt; \
 	done
+
+# HOLD BUFFERS
+# The routed top's hold buffers by the driver and loads of their chains, and
+# by the first stage database that holds each of them.
+SOLSTICE_VOQ_HOLD_STAGES := floorplan=$(SOLSTICE_VOQ_RESULTS)/2_floorplan.odb \
+	place=$(SOLSTICE_VOQ_RESULTS)/3_6_place_repair_timing.odb \
+	cts=$(SOLSTICE_VOQ_RESULTS)/4_cts.odb grt=$(SOLSTICE_VOQ_RESULTS)/5_1_grt.odb
+
+.PHONY: report-hold-buffers
+report-hold-buffers: $(SOLSTICE_VOQ_RESULTS)/6_final.def flow/hold_buffers.tcl
+	REPORT_DB=$(SOLSTICE_VOQ_RESULTS)/6_final.odb REPORT_STAGES="$(SOLSTICE_VOQ_HOLD_STAGES)" \
+	REPORT_OUT=$(BUILD)/solstice_voq/hold_buffers.txt \
+	$(LAYOUT_EXE) -exit flow/hold_buffers.tcl > $(BUILD)/solstice_voq/hold_buffers.log 2>&1 \
+		|| (tail -20 $(BUILD)/solstice_voq/hold_buffers.log; false)
+	cat $(BUILD)/solstice_voq/hold_buffers.txt
