@@ -66,11 +66,12 @@ proc port_budget {reference pattern input_delay output_delay} {
 }
 
 # North middle: port parser
-# The inputs carry 90 ps more than the top's budget and wire. Flat timing of
-# the routed top found the top's reference register 90 ps later, against a
-# partition's clock pin, than the partition's own mean, from on-chip variation
-# over the separate trunk and branches, and port_valid into the intake's
-# space count missed by 26.5 ps there.
+# The inputs carry 90 ps more than the top's budget and wire (530 = 400 + 40
+# + 90). The top's reference register stands apart from a partition's own
+# mean by the offset between the two levels' mean arrivals, under 8 ps on the
+# routed top, and by on-chip variation over the trunk and branches that they
+# do not share, about 45 ps at SS. When the offset was 90 ps, port_valid into
+# the intake's space count missed by 26.5 ps in flat timing.
 port_budget $outside port_* 530 440
 
 # South middle: crossbar
