@@ -127,15 +127,15 @@ ci:
 
 # FULL SIGN-OFF
 # Both levels from a clean checkout to GDS, the sign-off command on each, then
-# the project's own checks on what they built, the top's clock report and the
-# hand-off views read back.
+# the project's own checks on what they built, the top's clock and hold-buffer
+# reports and the hand-off views read back.
 SIGNOFF_STEPS := signoff-voq_port signoff-solstice_voq \
                  check-withdrawn check-slvt-voq_port check-slvt-solstice_voq check-placed-voq_port check-channels \
                  check-bump-sources \
                  check-scan-shift-voq_port check-scan-shift-solstice_voq \
                  check-reset-xstate-voq_port check-reset-xstate-solstice_voq check-reset-xstate-voq_port-netlist \
                  check-flat-timing check-ir-sum check-bench-assertions check-partition-budgets \
-                 report-clock-groups handoff check-handoff
+                 report-clock-groups report-hold-buffers handoff check-handoff
 
 .PHONY: signoff
 signoff:
