@@ -313,18 +313,30 @@ proc load_arrivals {inst output} {
 proc size_to_target {insts output masters max_slew} {
   set db [ord::get_db]
   set choices {}
+  set over 0
   foreach inst $insts {
     set original [$inst getMaster]
     set reached {}
+    set within 0
     foreach name $masters {
       $inst swapMaster [$db findMaster $name]
       lassign [load_arrivals $inst $output] arrival slew
       if {$slew <= $max_slew || $name eq [lindex $masters end]} {
         lappend reached [list $name $arrival]
       }
+      if {$slew <= $max_slew} {
+        incr within
+      }
+    }
+    if {$within == 0} {
+      incr over
     }
     $inst swapMaster $original
     dict set choices $inst $reached
+  }
+  if {$over > 0} {
+    utl::warn FLW 961 "$over of [llength $insts] take [lindex $masters end], whose clock edges still exceed\
+      [format %.0f $max_slew] ps"
   }
   set target [tcl::mathfunc::max {*}[lmap reached [dict values $choices] {
     tcl::mathfunc::min {*}[lmap choice $reached {lindex $choice 1}]

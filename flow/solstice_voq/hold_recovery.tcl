@@ -16,6 +16,7 @@ proc recover_hold_buffers {margin setup_margin spare} {
     }
   }
   set removed 0
+  set refused 0
   foreach name $names {
     set input [get_pins $name/A]
     set output [get_pins $name/Y]
@@ -32,8 +33,12 @@ proc recover_hold_buffers {margin setup_margin spare} {
     set delay [expr {max($output_rise - $input_rise, $output_fall - $input_fall)}]
     if {$slack - $delay >= $margin + $spare && $setup >= $setup_margin + $spare} {
       remove_buffers $name
-      incr removed
+      if {[$block findInst $name] eq "NULL"} {
+        incr removed
+      } else {
+        incr refused
+      }
     }
   }
-  return [list [llength $names] $removed]
+  return [list [llength $names] $removed $refused]
 }

@@ -5,12 +5,12 @@ source [file join [file dirname [info script]] hold_recovery.tcl]
 # HOLD RECOVERY
 global_route -start_incremental
 lassign [recover_hold_buffers $::env(HOLD_SLACK_MARGIN) $::env(SETUP_SLACK_MARGIN) $::env(TOP_HOLD_SPARE)] \
-  hold_buffers removed
+  hold_buffers removed refused
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
 write_guides $::env(RESULTS_DIR)/route.guide
-utl::info FLW 960 "$removed of $hold_buffers hold buffers removed"
+utl::info FLW 960 "$removed of $hold_buffers hold buffers removed, $refused refused by the layout tool"
 
 write_def $::env(RESULTS_DIR)/5_1_grt.def
 
