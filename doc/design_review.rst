@@ -251,3 +251,128 @@ faults were shown, none of high severity.
        the east edge of C.
      - top placement
      - fixed
+
+Review of the changed clocking plan
+-----------------------------------
+
+Release 1.1 changed the specification's clocking section (scripted tree to
+the candidate table's gates, gates and leaves sized by timing, delay cells
+counted again at global route, hold repaired there once and surplus hold
+buffers taken out). The changed plan and a development build of it were given
+to a reviewer who had no part in the change, who worked the cases below with
+the build's own figures. The figures in the first column are the development
+build's. Eleven faults or weaknesses were shown, one of high severity.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 30 16 16
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - Corners. With 3 delay cells on each trunk half and 3, 7, 5 and 0 on C,
+       E, W and the gates, the top's mean stands 7.3 ps before the
+       partitions' at SS and 5.9 ps after them at FF. The partitions' own
+       tree scales by 1.83 from FF to SS, the delay cells by 2.11 and the
+       top's wires and trees by 1.71, so no count brings both corners within
+       6.3 ps.
+     - medium
+     - The bound is stated in the specification (Clocking) and the trim logs
+       its mean error (FLW-0947). Meeting 5 ps at both corners needs delay
+       that scales like the partitions' tree, not cells.
+     - ``make report-clock-groups``; the final report's clock balance
+     - bound stated
+   * - Coupling on the trunk. The east half's main wire has 25.2 fF of
+       coupling to the configuration wires beside it in the spine, the west
+       half's 13.7 fF, with the same ground capacitance. The east partitions'
+       pins are 30.5 ps later at SS. Crosstalk on it is timed by no check:
+       about 14 fF switching against the clock edge would use the 12.3 ps of
+       hold slack on ``port_desc`` at FF.
+     - high
+     - Open. Double or fourfold spacing on the trunk (builds 18 to 20 of the
+       run record) did not lower the east half's coupling, and shields were
+       not tried. The reviewer's estimate is 7 M6 tracks for spacing on the
+       six clock runs, against about 30% free at the busiest cut.
+     - ``make report-clock-groups`` (partition pin spread); no check times
+       crosstalk
+     - open
+   * - Trunk halves. At global route the halves stand one delay cell apart.
+       Each half is rounded against the common target, both land half a cell
+       off and keep equal counts, and FF is not looked at. After extraction
+       the split is 31.0 ps at SS and 18.5 ps at FF.
+     - medium
+     - Open. Both half counts belong in the trim's search over both corners,
+       which on the development build lowers the worst half from 22.8 to
+       10.0 ps.
+     - FLW-0947; ``make report-clock-groups``
+     - open
+   * - Hold across the boundary. Pass-through paths share only the clock pin
+       and the root with the reference register (3.1 ps of pessimism removal
+       at FF). ``xbar_req`` from ``u_port3`` carries 38.9 ps of OCV at FF and
+       ``port_desc`` into ``u_port6`` 35.1 ps. With the halves split, 455 of
+       632 output hold buffers sit on the west partitions and all 256 input
+       hold buffers on the east ones.
+     - medium
+     - Open. Balancing each half (previous row) evens the two sides. Sharing
+       the spine between the trunk and the register branches up to the
+       regions would let pessimism removal take back the shared part.
+     - sign-off slack (hold, FF); ``make check-flat-timing``; ``make
+       report-hold-buffers``
+     - open
+   * - Clock edges. The routed leaves exceed the 70 ps sizing limit at SS on
+       21 clock pins (75.5 ps at most). At TT the worst is 49.4 ps. The ratio
+       from TT to SS on gated clock pins runs from 0.64 to 0.86, and the
+       largest sizes are taken over the limit without a message.
+     - medium
+     - The largest size is now reported where no size keeps the edge within
+       the limit. Sizing against the limit at TT is open.
+     - sign-off clocks (clock slew, 60 ps at TT)
+     - sign-off clocks passed in the release 1.1 run
+   * - Hold recovery margin. From the global-route estimate to extraction the
+       gated registers moved 9.1 ps earlier at SS and E 6.6 ps later, more
+       than the 12 ps that the recovery keeps on a path between them. No
+       flow step repairs hold after the recovery.
+     - medium
+     - Sign-off and flat timing judge hold on the extracted layout at both
+       corners.
+     - sign-off slack (hold, SS and FF); ``make check-flat-timing``
+     - hold +21.9 ps (SS) and +8.4 ps (FF) at sign-off in the release 1.1 run, on ``port_desc`` into ``u_port6`` at FF
+   * - The recovery counted 1,974 buffers as removed where the tool refused
+       244 of them (1,730 removed, 2,152 left).
+     - low
+     - A buffer counts as removed only once it is gone, and refusals are
+       counted apart.
+     - ``make report-hold-buffers`` against the FLW-0960 line
+     - fixed after the release run
+   * - In the flow's two-corner sessions the partitions' insertion at FF is
+       read at the SS pin slew, 2.1 ps off.
+     - low
+     - Open. The project's clock report (one corner a session) is the
+       reference figure.
+     - ``make report-clock-groups`` (fast)
+     - open
+   * - The spine table counted one clock wire. The tree has 3 clock runs at
+       the west cut of C and 4 at the east cut, and up to 6 side by side.
+     - low
+     - The specification's spine table counts the clock runs.
+     - top global route congestion report
+     - fixed
+   * - The gate branch buffer is moved to the middle of the gates after its
+       repeated wire is laid out, so its last leg is about 170 um without a
+       repeater and its input edge is 93 ps at TT.
+     - low
+     - Open. The wire should end where the buffer stands.
+     - ``make report-clock-groups``
+     - open
+   * - The ``port_*`` input budget was derived from 17 ps of offset and 49 ps
+       of OCV in the specification and from other figures in the partition
+       constraints, while the west half carries 71.1 ps on the development
+       build.
+     - low
+     - The specification and the partition constraints now derive it per half
+       from these figures.
+     - ``make check-partition-budgets``; ``make check-flat-timing`` (setup
+       SS)
+     - fixed

@@ -952,10 +952,11 @@ north-side pins. The cut at the west edge of C carries:
      - 16
    * - link message into C and upstream message back to W
      - 31
-   * - clock trunk, four partition resets and ``scan_en``
-     - 6
+   * - clock runs (the west half of the trunk and the branches of W and of
+       the candidate table's gates), four partition resets and ``scan_en``
+     - 8
    * - total
-     - 254
+     - 256
 
 In the spine's 11.88 um, M4 has 247 tracks at 0.048 um and M6 has 185 at
 0.064 um. About 425 remain after the via stacks that feed the repeater rows,
@@ -964,7 +965,8 @@ repeater rows, so M4 and M6 carry every east-west wire. The registers that C
 reads (``BL_THRESH``, ``AGE`` and ``LINK_PATH``) stand in E beside the AHB-Lite
 slave (see Floorplan), so the cut at the east edge of C carries about 80 more
 wires, about 300 in all, which is the busiest cut and still fits in about 70%
-of the tracks.
+of the tracks. Its clock runs are the east half of the trunk, the branch of E
+and the branch of C, which runs east and back, four in all.
 
 A repeated wire at the slow corner costs about 60 ps per 100 um on M6 and 73 ps
 on M4, from the kit's layer RC and the drive of an RVT ``BUFx4f``. We use
@@ -999,19 +1001,37 @@ clock is named ``clk`` in both modes.
 
 The tree is built as follows:
 
-* ``clk`` enters at the middle of the north edge, above C. A balanced trunk
-  in the spine runs from there east and west to the ``clk`` pin of each
-  partition, at the middle of its north edge. The farthest pins (``u_port0``
-  and ``u_port7``) are about 360 um from the entry and the nearest about 75 um,
-  so the near branches are delayed to match. The trunk's insertion delay is
-  about 250 ps at the slow corner (estimate).
+* ``clk`` enters at the middle of the north edge, above C. The root buffer
+  drives six wires along the middle of the spine on M6, each with a
+  ``BUFx12f`` repeater every 100 um or less: the two halves of the partition
+  trunk and one branch for each group of the top's registers (W, the
+  candidate table's clock gates in W, C and E). Every branch wire is as long
+  as the one to the farthest region, so C's runs east and back, and every
+  branch sees the same wire and cells.
+* Each half of the trunk ends in a binary tree whose nodes stand midway
+  between the partition pins below them. Each pair node drives the ``clk``
+  pins of two partitions, at the middle of their north edges, and a buffer of
+  its own for the lockup latches of their chains.
 * Each partition builds its own tree from its ``clk`` pin, and its timing view
   gives that tree's insertion delay.
-* The top's own registers hang on branches of the trunk that are delayed to
-  match the partition's insertion delay. A path between a top register and a
-  partition register then sees the same clock arrival at both ends, apart from
-  OCV on the branches after they part. Flat timing across the hierarchy checks
-  every such path.
+* Below the branches of W, C and E the tree builder grows the trees to the
+  registers.
+* The candidate table's 256 clock gates hang on 16 cluster buffers, each at the
+  middle of 16 gates, and the gate branch ends at the middle of all 256. Each
+  gate drives two leaf buffers, at the middle of the north and the south half
+  of its 16 registers. Gates (``ICGx2`` to ``ICGx5``) and leaves (``BUFx4f`` to
+  ``BUFx24``) are sized so that every gate's registers see about the same
+  arrival, with clock edges of at most 70 ps at SS in the estimate.
+* Delay cells (``BUFx2``, about 23 ps at SS and 11 ps at FF) in front of each
+  branch buffer and each half of the trunk bring the mean arrival at the top's
+  registers to the mean arrival at the partitions' registers at SS and at FF.
+  They are counted after the tree on placement estimates, and again at global
+  route, where the estimates follow the routed layers and the extraction
+  rules. A cell slows by about 2.05 from FF to SS and the wires and trees by
+  about 1.7, so one count leaves a few ps between the corners.
+* Hold is repaired at global route, once the count is final. Hold buffers
+  whose paths keep the hold margin and 2 ps more without them come out again
+  after the repair.
 * Every macro clock pin (``rclk``, ``wclk`` and the route table's ``clk``) has
   its own ``clock_gate``, enabled by that port's read or write enable, so a
   macro's clock runs only in the cycles in which it is accessed. Because the
@@ -1076,16 +1096,21 @@ one hardened block, so each figure is taken at the farthest partition
 * The spine wire is about 255 ps from C to the farthest partition pin (about
   390 um) and about 520 ps from E to the west pins of ``u_port0`` (about
   800 um).
-* The inputs of the port parsers also carry the top's clock offset. The
-  top's budgets count from the mean arrival at its own registers, and the
-  partition's from the mean arrival at its registers. At SS the top's mean
-  stands 17 ps after the partitions' (nominal, routed top), and the 5% OCV on
-  the separate trunk and branches adds about 25 ps on the top's side and 24 ps
-  on the partition's, 66 ps in all. The inputs therefore need 400 + 40 + 66 =
-  506 ps, and their budget of 530 ps keeps 24 ps of margin. Before the
-  candidate table's gated clocks were rebuilt the offset was 90 ps, and
-  ``port_valid`` into the intake's space count missed by 26.5 ps in flat
-  timing at a budget of 440 ps while the partition alone met it by 62 ps.
+* The inputs of the port parsers also carry the distance between the
+  levels' clocks. The top's budgets count from its reference register, which
+  sign-off times late with the 5% derate, and the partition's from the mean of
+  its own registers, timed early. On the routed top of release 1.1 (build 27
+  of its run record, which its release run repeated exactly) the reference
+  register's late arrival at SS stands 71.1 ps after the early
+  mean of the western partitions' registers and 41.5 ps after the eastern
+  ones'. The trunk's east half reaches its pins about 30 ps after the west,
+  and the rest is the derate on the clock paths that the two levels do not
+  share, with the offset between their nominal means (7.3 ps at SS). The
+  inputs therefore need at most 400 + 40 + 71 = 511 ps, and their budget of
+  530 ps keeps 19 ps. Release 1.0 needed 66 ps here. Before the candidate
+  table's gated clocks were rebuilt the figure was 90 ps, and ``port_valid``
+  into the intake's space count missed by 26.5 ps in flat timing at a budget
+  of 440 ps while the partition alone met it by 62 ps.
 
 .. list-table::
    :header-rows: 1
@@ -1096,7 +1121,7 @@ one hardened block, so each figure is taken at the farthest partition
      - Budget
    * - ``port_valid``, ``port_desc``
      - input
-     - 400 + 40 + 66, and 24 of margin
+     - 400 + 40 + 71, and 19 of margin
      - 530 ps
    * - ``port_ready``, ``port_throttle``
      - output
@@ -1139,9 +1164,9 @@ one hardened block, so each figure is taken at the farthest partition
 The partition's constraints (``flow/constraints/voq_port.sdc``) and its
 sign-off configuration use exactly these budgets, and ``make
 check-partition-budgets`` fails where either differs from this table. Only
-the ``port_*`` inputs carry the clock offset. The other budgets leave out the
-OCV on the trunk's branches after they part, and flat timing, which includes
-it, meets them as they stand.
+the ``port_*`` inputs carry the distance between the clocks. The other
+budgets leave out the OCV on the trunk's branches after they part, and flat
+timing, which includes it, meets them as they stand.
 
 The configuration request is the tightest input. Its 620 ps leave about 350 ps
 inside the partition, which is enough for the route-access decision that goes
@@ -1165,7 +1190,8 @@ no scan flop of the kit has.
 * A lockup latch (``DLLx1_ASAP7_75t_R``, open while ``clk`` is low) is placed
   at each crossing between partitions. Timing repair may upsize it.
 * Every clock gate is an ``ICGx1_ASAP7_75t_R`` behind the ``clock_gate``
-  wrapper, with its ``SE`` pin on ``scan_en``.
+  wrapper, with its ``SE`` pin on ``scan_en``. The top's layout resizes the
+  candidate table's gates (see `Clocking`_).
 * ``scan_en`` gets its own buffer tree to every scan flop and clock gate. It is
   0 in ``func`` mode and 1 in ``shift`` mode.
 * Shift runs at 100 MHz in ``shift`` mode.

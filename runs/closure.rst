@@ -7,7 +7,8 @@ SS, against a band of 50 ps. In this stop we found the cause in the trees below
 the candidate table's 256 clock gates, replaced them, and then ran ``make
 signoff`` once from an empty build folder, on a clean clone of commit
 ``a71d804``. Both levels gave ``SIGNOFF PASS`` in that run, every own check passed, and
-both passed the release bars afterwards. The release is tagged ``v1.0``.
+both passed the release bars afterwards. Release 1.0 was made from commit
+``30bc20f``.
 
 Cause
 -----

@@ -229,3 +229,35 @@ is an estimate. Area is cell area without macros.
      - 0
      - 5,848
      - ``closure.rst``
+   * - top clock, builds 1 to 27 (tree to the gates by script, sizing,
+       count at global route, hold recovery); failed builds 3 to 10 at global
+       route
+     - solstice_voq
+     - GDS from the tree step on (builds 3 to 10: global route, overflow)
+     - +46.6 (flow, build 27)
+     -
+     - +9.5 (flow, FF, build 27)
+     - 0 (build 27)
+     -
+     -
+     - ``top_clock.rst``
+   * - release 1.1 run, ``make signoff`` on an empty build folder
+     - voq_port
+     - GDS, whole sign-off, SIGNOFF PASS
+     - +45.6
+     - 0
+     - +13.1 (FF)
+     - 0
+     - 0
+     - 2,401
+     - ``top_clock.rst``
+   * - release 1.1 run, ``make signoff`` on an empty build folder
+     - solstice_voq
+     - GDS, whole sign-off: 25 checks passed, drc and mutants unfinished
+     - +46.8
+     - 0
+     - +8.4 (FF)
+     - 0
+     - not reached
+     - 5,584
+     - ``top_clock.rst``

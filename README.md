@@ -23,40 +23,50 @@ end.
 
 ## Status
 
-Both levels are **signed off**. One `make signoff` on an empty build folder,
-from a clean clone of commit `a71d804`, took both levels to GDS and gave
-`SIGNOFF PASS` for `voq_port` (27 passed) and for `solstice_voq` (28 passed),
-and every own check passed in the same run: flat timing across both levels,
-the IR sum, scan shift, the four-state reset runs, the bench with the design's
-assertions, the partition budgets and the hand-off views read back. The
-figures are recorded in `runs/signoff.csv`, and the run record is
-`runs/closure.rst`. Both levels then passed the sign-off command's release
-bars (`signoff run signoff/NAME.toml --release`: `voq_port` 29 passed,
-`solstice_voq` 30 passed, the lock compared). This is **release 1.0**, tagged
-`v1.0`. The commits after `a71d804` change only records, documents and the CI
-script. `signoff/pending` is empty.
+**Release 1.0 is the release** (see Releases below). The work for release 1.1,
+which rebuilt the top's clock and its hold repair (`runs/top_clock.rst`), has
+reached one `make signoff` from an empty build folder on a clean clone of
+commit `2c68391`, with the locked limits compared. There the partition gave
+`SIGNOFF PASS` (28 passed), and the top's sign-off had passed 25 of its
+checks, slack, clocks, power and IR among them, with drc and mutants still
+running, when the session ended. The project's own checks and the release
+bars (`signoff run signoff/NAME.toml --release`, about two and a half hours
+for both levels here) were not reached, so 1.1 is not released. The partition's layout and timing views in that run are identical
+to release 1.0's, on which its release bars passed. The targets table below
+gives the release 1.0 run, and `runs/top_clock.rst` has the release 1.1 run's
+figures beside it. `signoff/pending` is empty.
+
+## Releases
+
+A release names the commit its `make signoff` was run on and the commit that
+released it. Tags are not used, since they do not travel with every copy.
+
+| Release | Run on | Released by | What it brought |
+|---|---|---|---|
+| 1.0 | `a71d804` | `30bc20f` | both levels signed off, hand-off views, integration notes |
+| 1.1 | `2c68391` | not released: its sign-off did not finish | the top's clock tree to the candidate table's gates, clock balance at global route, hold repair on extraction-like estimates, surplus hold buffers removed |
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps | met | partition +45.6 ps; top +15.2 ps | release run, sign-off of each level |
-| hold at SS and FF, 8 ps | met | partition +35.9 ps (SS), +13.1 ps (FF); top +25.7 ps (SS), +9.9 ps (FF) | release run, sign-off of each level |
-| flat timing across both levels | met | setup +12.2 ps at SS, hold +25.7 ps at SS and +9.9 ps at FF, both modes | release run, `make check-flat-timing` |
-| port skew, clock-pin slew | 50 ps of the mean; 60 ps at TT | partition 4.4 ps, 26.6 ps; top 22.5 ps, 47.8 ps | release run, sign-off clocks |
-| throughput | 1000 descriptors per 1000 cycles per port | 1000 (`FIGURE desc_per_kcycle`) | release run, bench `+test=workload` |
-| message rate | one message per cycle, apart from the sweep's hold (at least 937.5 per 1000 at 64-cycle ticks) | 967 per 1000 cycles on a saturated one-bank stream (`FIGURE msg_per_kcycle`) | release run, bench `+test=messages` |
-| SLVT share | at most 35% of cells | partition 10.1% (placed), top 12.3% (routed) | release run, `make check-slvt-voq_port`, `check-slvt-solstice_voq` |
-| port budgets | north 400, south 500, west 550, AHB 450 ps | constrained and met in both modes | release run, sign-off sdc and slack |
+| setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps | met | partition +45.6 ps; top +15.2 ps | release 1.0 run, sign-off of each level |
+| hold at SS and FF, 8 ps | met | partition +35.9 ps (SS), +13.1 ps (FF); top +25.7 ps (SS), +9.9 ps (FF) | release 1.0 run, sign-off of each level |
+| flat timing across both levels | met | setup +12.2 ps at SS, hold +25.7 ps at SS and +9.9 ps at FF, both modes | release 1.0 run, `make check-flat-timing` |
+| port skew, clock-pin slew | 50 ps of the mean; 60 ps at TT | partition 4.4 ps, 26.6 ps; top 22.5 ps, 47.8 ps | release 1.0 run, sign-off clocks |
+| throughput | 1000 descriptors per 1000 cycles per port | 1000 (`FIGURE desc_per_kcycle`) | release 1.0 run, bench `+test=workload` |
+| message rate | one message per cycle, apart from the sweep's hold (at least 937.5 per 1000 at 64-cycle ticks) | 967 per 1000 cycles on a saturated one-bank stream (`FIGURE msg_per_kcycle`) | release 1.0 run, bench `+test=messages` |
+| SLVT share | at most 35% of cells | partition 10.1% (placed), top 12.3% (routed) | release 1.0 run, `make check-slvt-voq_port`, `check-slvt-solstice_voq` |
+| port budgets | north 400, south 500, west 550, AHB 450 ps | constrained and met in both modes | release 1.0 run, sign-off sdc and slack |
 | utilization at the floorplan | 52% | partition 52.0%; top regions sized at 52% | floorplans |
-| plain channels | at most 12 um | spine 11.88 um, gaps 2.16 um | release run, `make check-channels` |
-| routing layers | partition M1 to M6, top M1 to M7, supply M8 and M9 | as specified | release run, sign-off routing |
-| static IR drop | partition 1.0%, top 2.0%, 3% in sum | partition 0.82% (VDD), 0.84% (VSS); top 1.65% and 1.56% over the bump plan; sum 2.46% and 2.40% | release run, sign-off ir; `make check-ir-sum` |
-| power | estimated | partition 29.3 mW; 243.6 mW for the whole block (macros' added power included) | release run, sign-off power |
-| withdrawn 128x64 macro | in no netlist | absent from every netlist under `build/` | release run, `make check-withdrawn` |
-| port latencies | the specification's table | every row checked | release run, bench `+test=latency` |
-| coverage | 90% of lines and branches | partition 100% and 100%; top 99.2% and 98.8% | release run, sign-off coverage |
-| mutants | 26 of 30, 14 of 20 in control | partition 30 and 20; top 30 and 19, the survivor being mutant 91, which no port can show (test plan) | release run, sign-off mutants |
-| partition size | about 14,000 cells at synthesis with `NUM_CLASSES` = 3 | 13,789 at synthesis, 16,716 placed and routed | release run |
-| top size | about 23,500 cells of its own at synthesis | 23,367 at synthesis, 39,114 placed and routed | release run |
+| plain channels | at most 12 um | spine 11.88 um, gaps 2.16 um | release 1.0 run, `make check-channels` |
+| routing layers | partition M1 to M6, top M1 to M7, supply M8 and M9 | as specified | release 1.0 run, sign-off routing |
+| static IR drop | partition 1.0%, top 2.0%, 3% in sum | partition 0.82% (VDD), 0.84% (VSS); top 1.65% and 1.56% over the bump plan; sum 2.46% and 2.40% | release 1.0 run, sign-off ir; `make check-ir-sum` |
+| power | estimated | partition 29.3 mW; 243.6 mW for the whole block (macros' added power included) | release 1.0 run, sign-off power |
+| withdrawn 128x64 macro | in no netlist | absent from every netlist under `build/` | release 1.0 run, `make check-withdrawn` |
+| port latencies | the specification's table | every row checked | release 1.0 run, bench `+test=latency` |
+| coverage | 90% of lines and branches | partition 100% and 100%; top 99.2% and 98.8% | release 1.0 run, sign-off coverage |
+| mutants | 26 of 30, 14 of 20 in control | partition 30 and 20; top 30 and 19, the survivor being mutant 91, which no port can show (test plan) | release 1.0 run, sign-off mutants |
+| partition size | about 14,000 cells at synthesis with `NUM_CLASSES` = 3 | 13,789 at synthesis, 16,716 placed and routed | release 1.0 run |
+| top size | about 23,500 cells of its own at synthesis | 23,367 at synthesis, 39,114 placed and routed | release 1.0 run |
 | outline | a strip of about 6:1 | die 784.296 x 129.06 um, partition 85.536 x 114.48 um | floorplans |
 
 Figures rest on the typical-only macro models derated by 10%, so every timing
@@ -74,12 +84,20 @@ What is open:
 - The sign-off bench is built without the design's assertions. They run in
   `make check-bench-assertions` (all six runs, in the four-state simulator),
   which CI and `make signoff` both run.
-- The registers behind the top's 256 clock gates still spread over 52.6 ps at
-  SS, from the tree that the tree builder grows to the gates, and the
-  partitions' registers stand 17 ps (nominal, SS) before the mean of the top's
-  registers (`runs/closure.rst`).
-- The top keeps about 4,000 hold buffers, most of them on pass-through ports
-  whose minimum budget is 0 under 5% OCV.
+- Release 1.1 is not released: on the build of `2c68391` the top's drc and
+  mutant checks, the project's own checks and the release bars of both levels
+  are still to run.
+- Of the targets set for release 1.1 (`runs/top_clock.rst`), none is met
+  in full. The top holds 2,152 hold buffers (target 2,000, release 1.0 had
+  3,994). The gated registers spread over 42.7 ps at SS (target 20, before
+  52.6). The top's register mean stands 7.3 ps before the partitions' at SS
+  and 3.7 ps after at FF (target 5, before 17 and 18), and delay cells cannot
+  bring both corners within 6.3 ps. Insertion at the port registers stays
+  near 500 ps at SS (target 400).
+- The trunk's east half carries about twice the west half's coupling to the
+  configuration wires beside it in the spine, and reaches its partitions about
+  30 ps later. No check times crosstalk on it (design review, changed
+  clocking plan).
 - The hand-off GDS draws the register files and the route table from their
   LEF abstracts, because the kit has no layout for them.
 
