@@ -150,8 +150,10 @@ trees below the branches match. We did not correct for it, because moving the
 partitions later only trades hold delay between the pass-through inputs and
 outputs (see below).
 
-The top gained 4,047 hold buffers in this build (892 at the tree step, 3,145
-at global route, 10 after placement), against 4,521 in build 7. We traced the
+The flow inserted 4,047 hold buffers in this build (892 at the tree step,
+3,145 at global route, and 10 at the floorplan, which placement removed
+again), against 4,521 in build 7. The setup repair at global route took out
+43 of the tree step's, so 3,994 remain in the routed top. We traced the
 hold buffers of build 8 at global route to their drivers:
 
 .. list-table::
@@ -215,7 +217,7 @@ stop's ``make signoff``. The partition did not change.
    * - gated registers' spread, SS and FF
      - 101.7 and 57.5 ps
      - 52.6 and 26.9 ps
-   * - hold buffers of the top
+   * - hold buffers the flow inserted in the top
      - 4,521
      - 4,047
    * - top placed cells, cell area
