@@ -338,7 +338,7 @@ build's. Eleven faults or weaknesses were shown, one of high severity.
      - Sign-off and flat timing judge hold on the extracted layout at both
        corners.
      - sign-off slack (hold, SS and FF); ``make check-flat-timing``
-     - hold +21.9 ps (SS) and +8.4 ps (FF) at sign-off in the release 1.1 run, on ``port_desc`` into ``u_port6`` at FF
+     - met at sign-off in the release 1.1 run: +21.9 ps (SS) and +8.4 ps (FF); flat timing +5.3 ps at FF on ``xbar_gnt_valid`` into ``u_port6``
    * - The recovery counted 1,974 buffers as removed where the tool refused
        244 of them (1,730 removed, 2,152 left).
      - low

@@ -173,16 +173,24 @@ level's sign-off in the run. Power, cells and area are our sums over
 sign-off's per-instance power file and the routed database, which reproduce
 release 1.0's sign-off figures exactly.
 
-The partition's sign-off gave ``SIGNOFF PASS`` (28 passed), with the same
-layout and figures as release 1.0. When this record was written, 2 h 45 min
-into the top's sign-off, 25 of its checks had passed (among them lock, equiv,
-lvs, crossings, electrical, slack, corners, routing, power, ir, gatesim and
-clocks), drc and mutants were still running, and the project's own checks
-after it (flat timing, IR sum, scan shift, four-state reset, bench with
-assertions, partition budgets, the clock and hold-buffer reports and the
-hand-off views read back) had not started. The session ended before they
-could finish, so the run has no verdict for the top, and the figures marked
-"not reached" below have none either.
+The run took 5 h 20 min. The partition gave ``SIGNOFF PASS`` (28 passed),
+with the same layout and figures as release 1.0, the top gave ``SIGNOFF PASS``
+(29 passed, drc with 0 violations, mutants 100% and 95% in control, survivor
+91 as before), and all 21 own checks passed, the hand-off views read back
+included. Excerpts from the top's sign-off and from the run's flat timing and
+IR sum checks::
+
+    PASS  slack        42 of 42 items passed
+    PASS  clocks       10 of 10 items passed
+    PASS  drc          3 of 3 items passed
+    SIGNOFF PASS solstice_voq: 29 passed
+    corner mode   check       worst   crossing
+    SS     func   setup     +0.0456    +0.0798
+    SS     func   hold      +0.0219    +0.0238
+    FF     func   hold      +0.0053    +0.0053
+    +0.0053 ns  xbar_gnt_valid[6] -> u_port6/u_dequeue.grant_valid (clk)
+    VDD  0.816%  1.646%  2.462%  3%
+    VSS  0.842%  1.555%  2.397%  3%
 
 .. list-table::
    :header-rows: 1
@@ -196,7 +204,7 @@ could finish, so the run has no verdict for the top, and the figures marked
      - 494.2 / 290.3 ps
    * - port skew, SS (sign-off; limit 50)
      - 22.5 ps
-     - within 50 (the clocks check passed). All the top's registers lie within 41.7 ps of the mean, against 25.4 ps in release 1.0
+     - 35.1 ps
    * - clock slew at TT (sign-off; limit 60)
      - 47.8 ps
      - 48.8 ps
@@ -235,10 +243,10 @@ could finish, so the run has no verdict for the top, and the figures marked
      - +45.6, +35.9 / +13.1 ps
    * - flat setup SS, hold SS / FF
      - +12.2, +25.7 / +9.9 ps
-     - not reached (see below)
-   * - flat, ``port_valid`` into a partition, setup SS
-     - +55.2 ps
-     - not reached (see below)
+     - +45.6, +21.9 / +5.3 ps
+   * - flat, worst path between the levels, setup SS / hold FF
+     - +55.2 / +19.8 ps
+     - +79.8 / +5.3 ps
 
 
 Job targets
@@ -304,8 +312,10 @@ The targets set for release 1.1, judged on its run:
 
 Margins that moved: the top's registers now lie up to 41.7 ps from their
 mean at SS, against 25.4 ps, since the gated registers, 55% of them, still
-spread over 42.7 ps and the count can only set their mean. The port skew
-check passed within its 50 ps all the same.
+spread over 42.7 ps and the count can only set their mean. Port skew at
+sign-off went from 22.5 to 35.1 ps (limit 50). Flat hold at FF went from +9.9
+to +5.3 ps, on ``xbar_gnt_valid`` into ``u_port6``, where the top alone shows
++8.4 ps: an east partition input whose hold buffers the recovery took out.
 Other margins that moved: the top's hold at FF at sign-off went from +9.9 to
 +8.4 ps, since hold buffers now come out where 12 ps remain at global
 route. The clock slew at TT went from 47.8 to 48.8 ps, since the leaves are

@@ -26,12 +26,13 @@ end.
 **Release 1.0 is the release** (see Releases below). The work for release 1.1,
 which rebuilt the top's clock and its hold repair (`runs/top_clock.rst`), has
 reached one `make signoff` from an empty build folder on a clean clone of
-commit `2c68391`, with the locked limits compared. There the partition gave
-`SIGNOFF PASS` (28 passed), and the top's sign-off had passed 25 of its
-checks, slack, clocks, power and IR among them, with drc and mutants still
-running, when the session ended. The project's own checks and the release
-bars (`signoff run signoff/NAME.toml --release`, about two and a half hours
-for both levels here) were not reached, so 1.1 is not released. The partition's layout and timing views in that run are identical
+commit `2c68391`, with the locked limits compared. It gave `SIGNOFF PASS`
+for `voq_port` (28 passed) and `solstice_voq` (29 passed), and all 21 own
+checks passed (flat timing, IR sum, scan shift, four-state reset, bench with
+assertions, partition budgets, the clock and hold-buffer reports, hand-off
+views read back). The release bars (`signoff run signoff/NAME.toml
+--release`, about two and a half hours for both levels here) were not run on
+that build, so 1.1 is not released. The partition's layout and timing views in that run are identical
 to release 1.0's, on which its release bars passed. The targets table below
 gives the release 1.0 run, and `runs/top_clock.rst` has the release 1.1 run's
 figures beside it. `signoff/pending` is empty.
@@ -44,7 +45,7 @@ released it. Tags are not used, since they do not travel with every copy.
 | Release | Run on | Released by | What it brought |
 |---|---|---|---|
 | 1.0 | `a71d804` | `30bc20f` | both levels signed off, hand-off views, integration notes |
-| 1.1 | `2c68391` | not released: its sign-off did not finish | the top's clock tree to the candidate table's gates, clock balance at global route, hold repair on extraction-like estimates, surplus hold buffers removed |
+| 1.1 | `2c68391` | not released: the release bars are still to run | the top's clock tree to the candidate table's gates, clock balance at global route, hold repair on extraction-like estimates, surplus hold buffers removed |
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -84,9 +85,8 @@ What is open:
 - The sign-off bench is built without the design's assertions. They run in
   `make check-bench-assertions` (all six runs, in the four-state simulator),
   which CI and `make signoff` both run.
-- Release 1.1 is not released: on the build of `2c68391` the top's drc and
-  mutant checks, the project's own checks and the release bars of both levels
-  are still to run.
+- Release 1.1 is not released: the release bars of both levels are still to
+  run on the build of `2c68391`, which passed `make signoff` in full.
 - Of the targets set for release 1.1 (`runs/top_clock.rst`), none is met
   in full. The top holds 2,152 hold buffers (target 2,000, release 1.0 had
   3,994). The gated registers spread over 42.7 ps at SS (target 20, before
