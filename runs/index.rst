@@ -241,7 +241,7 @@ is an estimate. Area is cell area without macros.
      -
      -
      - ``top_clock.rst``
-   * - release 1.1 run, ``make signoff`` on an empty build folder
+   * - first release 1.1 run, ``make signoff`` on an empty build folder (``2c68391``, two sign-off cores)
      - voq_port
      - GDS, whole sign-off, SIGNOFF PASS
      - +45.6
@@ -251,9 +251,31 @@ is an estimate. Area is cell area without macros.
      - 0
      - 2,401
      - ``top_clock.rst``
-   * - release 1.1 run, ``make signoff`` on an empty build folder
+   * - first release 1.1 run, ``make signoff`` on an empty build folder (``2c68391``, two sign-off cores)
      - solstice_voq
      - GDS, whole sign-off, SIGNOFF PASS
+     - +46.8
+     - 0
+     - +8.4 (FF)
+     - 0
+     - 0
+     - 5,584
+     - ``top_clock.rst``
+   * - release 1.1 run, ``make signoff SIGNOFF_JOBS=12`` on an empty build
+       folder (``119acd0``); the release bars on its build
+     - voq_port
+     - GDS, whole sign-off, SIGNOFF PASS; release bars SIGNOFF PASS (29 passed)
+     - +45.6
+     - 0
+     - +13.1 (FF)
+     - 0
+     - 0
+     - 2,401
+     - ``top_clock.rst``
+   * - release 1.1 run, ``make signoff SIGNOFF_JOBS=12`` on an empty build
+       folder (``119acd0``); the release bars on its build
+     - solstice_voq
+     - GDS, whole sign-off, SIGNOFF PASS; release bars running
      - +46.8
      - 0
      - +8.4 (FF)

@@ -249,6 +249,34 @@ IR sum checks::
      - +79.8 / +5.3 ps
 
 
+Release run
+-----------
+
+The release run is ``make signoff SIGNOFF_JOBS=12`` from an empty build
+folder on a clean clone of ``119acd0``, with the locked limits compared. That
+commit adds records only to ``2c68391``, so every layout and check source is
+the same. With twelve cores given to each sign-off run in place of two, the
+whole run took 1 h 32 min against 5 h 20 min, and its figures equal the run on
+``2c68391`` to the last digit: top setup +46.849 ps at SS, hold +21.917 ps at
+SS and +8.395 ps at FF, 243.077 mW, 36,548 placed cells, 2,152 hold buffers
+(30 at the tree step, 2,122 at global route), flat hold +5.3 ps at FF on
+``xbar_gnt_valid[6]``. ``voq_port`` gave ``SIGNOFF PASS`` (28 passed),
+``solstice_voq`` ``SIGNOFF PASS`` (29 passed), and all 21 own checks passed,
+the hand-off views written and read back included.
+
+The release bars then ran on that build, one level at a time with their own
+output folders: ``signoff run signoff/voq_port.toml --release`` gave
+``SIGNOFF PASS voq_port: 29 passed``, with nothing open. The top's release bars, ``signoff run signoff/solstice_voq.toml --release``, were running when this record was written.
+
+``doc/integration_tables.py`` regenerated the integration tables from this
+build (stamped at ``119acd0``). The top's clock pin now reads 494 ps (slow),
+365 ps (typical) and 290 ps (fast) to the mean of its port registers at
+sign-off, against 503, 368 and 290 ps in release 1.0, and the block's
+workload power 243.1 mW against 243.6 mW. Two lockup latches of the top's
+chains (``scan_lockup_11`` and ``_15``) changed size between ``DLLx1`` and
+``DLLx2``, as the flow resized them.
+
+
 Job targets
 -----------
 

@@ -23,19 +23,20 @@ end.
 
 ## Status
 
-**Release 1.0 is the release** (see Releases below). The work for release 1.1,
-which rebuilt the top's clock and its hold repair (`runs/top_clock.rst`), has
-reached one `make signoff` from an empty build folder on a clean clone of
-commit `2c68391`, with the locked limits compared. It gave `SIGNOFF PASS`
-for `voq_port` (28 passed) and `solstice_voq` (29 passed), and all 21 own
-checks passed (flat timing, IR sum, scan shift, four-state reset, bench with
-assertions, partition budgets, the clock and hold-buffer reports, hand-off
-views read back). The release bars (`signoff run signoff/NAME.toml
---release`, about two and a half hours for both levels here) were not run on
-that build, so 1.1 is not released. The partition's layout and timing views in that run are identical
-to release 1.0's, on which its release bars passed. The targets table below
-gives the release 1.0 run, and `runs/top_clock.rst` has the release 1.1 run's
-figures beside it. `signoff/pending` is empty.
+**Release 1.1 is the release candidate; release 1.0 stays the release until the top's release bars pass** (see Releases below). It rebuilt the top's
+clock and its hold repair (`runs/top_clock.rst`). Its release run was one
+`make signoff SIGNOFF_JOBS=12` from an empty build folder on a clean clone of
+commit `119acd0`, with the locked limits compared (1 h 32 min here). It gave
+`SIGNOFF PASS` for `voq_port` (28 passed) and `solstice_voq` (29 passed), and
+all 21 own checks passed (flat timing, IR sum, scan shift, four-state reset,
+bench with assertions, partition budgets, the clock and hold-buffer reports,
+hand-off views read back). The release bars (`signoff run signoff/NAME.toml
+--release`) then ran on that build: `voq_port` gave `SIGNOFF PASS` with 29 passed, nothing open; the top's release bars were still running when this commit was made (`runs/top_clock.rst`, Release run). The integration
+tables (`doc/integration_tables.rst`) and the hand-off views come from that
+build. Every figure below names that run. The partition's layout and views
+are identical to release 1.0's. `signoff/pending` is empty. Four of the
+release's own clock targets were missed; `runs/top_clock.rst` lists each
+with its best figure and what limits it.
 
 ## Releases
 
@@ -45,34 +46,34 @@ released it. Tags are not used, since they do not travel with every copy.
 | Release | Run on | Released by | What it brought |
 |---|---|---|---|
 | 1.0 | `a71d804` | `30bc20f` | both levels signed off, hand-off views, integration notes |
-| 1.1 | `2c68391` | not released: the release bars are still to run | the top's clock tree to the candidate table's gates, clock balance at global route, hold repair on extraction-like estimates, surplus hold buffers removed |
+| 1.1 | `119acd0` | not yet: the top's release bars are running | the top's clock tree to the candidate table's gates, clock balance at global route, hold repair on extraction-like estimates, surplus hold buffers removed |
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps | met | partition +45.6 ps; top +15.2 ps | release 1.0 run, sign-off of each level |
-| hold at SS and FF, 8 ps | met | partition +35.9 ps (SS), +13.1 ps (FF); top +25.7 ps (SS), +9.9 ps (FF) | release 1.0 run, sign-off of each level |
-| flat timing across both levels | met | setup +12.2 ps at SS, hold +25.7 ps at SS and +9.9 ps at FF, both modes | release 1.0 run, `make check-flat-timing` |
-| port skew, clock-pin slew | 50 ps of the mean; 60 ps at TT | partition 4.4 ps, 26.6 ps; top 22.5 ps, 47.8 ps | release 1.0 run, sign-off clocks |
-| throughput | 1000 descriptors per 1000 cycles per port | 1000 (`FIGURE desc_per_kcycle`) | release 1.0 run, bench `+test=workload` |
-| message rate | one message per cycle, apart from the sweep's hold (at least 937.5 per 1000 at 64-cycle ticks) | 967 per 1000 cycles on a saturated one-bank stream (`FIGURE msg_per_kcycle`) | release 1.0 run, bench `+test=messages` |
-| SLVT share | at most 35% of cells | partition 10.1% (placed), top 12.3% (routed) | release 1.0 run, `make check-slvt-voq_port`, `check-slvt-solstice_voq` |
-| port budgets | north 400, south 500, west 550, AHB 450 ps | constrained and met in both modes | release 1.0 run, sign-off sdc and slack |
+| setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps | met | partition +45.6 ps; top +46.8 ps | release 1.1 run, sign-off of each level |
+| hold at SS and FF, 8 ps | met | partition +35.9 ps (SS), +13.1 ps (FF); top +21.9 ps (SS), +8.4 ps (FF) | release 1.1 run, sign-off of each level |
+| flat timing across both levels | met | setup +45.6 ps at SS, hold +21.9 ps at SS and +5.3 ps at FF, both modes | release 1.1 run, `make check-flat-timing` |
+| port skew, clock-pin slew | 50 ps of the mean; 60 ps at TT | partition 4.4 ps, 26.6 ps; top 35.1 ps, 48.8 ps | release 1.1 run, sign-off clocks |
+| throughput | 1000 descriptors per 1000 cycles per port | 1000 (`FIGURE desc_per_kcycle`) | release 1.1 run, bench `+test=workload` |
+| message rate | one message per cycle, apart from the sweep's hold (at least 937.5 per 1000 at 64-cycle ticks) | 967 per 1000 cycles on a saturated one-bank stream (`FIGURE msg_per_kcycle`) | release 1.1 run, bench `+test=messages` |
+| SLVT share | at most 35% of cells | partition 10.1% (placed), top 11.7% (routed) | release 1.1 run, `make check-slvt-voq_port`, `check-slvt-solstice_voq` |
+| port budgets | north 400, south 500, west 550, AHB 450 ps | constrained and met in both modes | release 1.1 run, sign-off sdc and slack |
 | utilization at the floorplan | 52% | partition 52.0%; top regions sized at 52% | floorplans |
-| plain channels | at most 12 um | spine 11.88 um, gaps 2.16 um | release 1.0 run, `make check-channels` |
-| routing layers | partition M1 to M6, top M1 to M7, supply M8 and M9 | as specified | release 1.0 run, sign-off routing |
-| static IR drop | partition 1.0%, top 2.0%, 3% in sum | partition 0.82% (VDD), 0.84% (VSS); top 1.65% and 1.56% over the bump plan; sum 2.46% and 2.40% | release 1.0 run, sign-off ir; `make check-ir-sum` |
-| power | estimated | partition 29.3 mW; 243.6 mW for the whole block (macros' added power included) | release 1.0 run, sign-off power |
-| withdrawn 128x64 macro | in no netlist | absent from every netlist under `build/` | release 1.0 run, `make check-withdrawn` |
-| port latencies | the specification's table | every row checked | release 1.0 run, bench `+test=latency` |
-| coverage | 90% of lines and branches | partition 100% and 100%; top 99.2% and 98.8% | release 1.0 run, sign-off coverage |
-| mutants | 26 of 30, 14 of 20 in control | partition 30 and 20; top 30 and 19, the survivor being mutant 91, which no port can show (test plan) | release 1.0 run, sign-off mutants |
-| partition size | about 14,000 cells at synthesis with `NUM_CLASSES` = 3 | 13,789 at synthesis, 16,716 placed and routed | release 1.0 run |
-| top size | about 23,500 cells of its own at synthesis | 23,367 at synthesis, 39,114 placed and routed | release 1.0 run |
+| plain channels | at most 12 um | spine 11.88 um, gaps 2.16 um | release 1.1 run, `make check-channels` |
+| routing layers | partition M1 to M6, top M1 to M7, supply M8 and M9 | as specified | release 1.1 run, sign-off routing |
+| static IR drop | partition 1.0%, top 2.0%, 3% in sum | partition 0.82% (VDD), 0.84% (VSS); top 1.65% and 1.56% over the bump plan; sum 2.46% and 2.40% | release 1.1 run, sign-off ir; `make check-ir-sum` |
+| power | estimated | partition 29.3 mW; 243.1 mW for the whole block (macros' added power included) | release 1.1 run, sign-off power |
+| withdrawn 128x64 macro | in no netlist | absent from every netlist under `build/` | release 1.1 run, `make check-withdrawn` |
+| port latencies | the specification's table | every row checked | release 1.1 run, bench `+test=latency` |
+| coverage | 90% of lines and branches | partition 100% and 100%; top 99.2% and 98.8% | release 1.1 run, sign-off coverage |
+| mutants | 26 of 30, 14 of 20 in control | partition 30 and 20; top 30 and 19, the survivor being mutant 91, which no port can show (test plan) | release 1.1 run, sign-off mutants |
+| partition size | about 14,000 cells at synthesis with `NUM_CLASSES` = 3 | 13,789 at synthesis, 16,716 placed and routed | release 1.1 run |
+| top size | about 23,500 cells of its own at synthesis | 23,367 at synthesis, 36,548 placed and routed | release 1.1 run |
 | outline | a strip of about 6:1 | die 784.296 x 129.06 um, partition 85.536 x 114.48 um | floorplans |
 
 Figures rest on the typical-only macro models derated by 10%, so every timing
-and power figure is an estimate. The whole block has 172,842 placed cells
-(8 x 16,716 and 39,114) and 88 macros, against the early estimate of 206,000
+and power figure is an estimate. The whole block has 170,276 placed cells
+(8 x 16,716 and 36,548) and 88 macros, against the early estimate of 206,000
 cells. The partition came out at 13,789 cells at synthesis with the most
 classes that the specification allows, and the design was neither padded nor
 cut to meet the estimate (`runs/synth_classes.rst`).
@@ -85,8 +86,6 @@ What is open:
 - The sign-off bench is built without the design's assertions. They run in
   `make check-bench-assertions` (all six runs, in the four-state simulator),
   which CI and `make signoff` both run.
-- Release 1.1 is not released: the release bars of both levels are still to
-  run on the build of `2c68391`, which passed `make signoff` in full.
 - Of the targets set for release 1.1 (`runs/top_clock.rst`), none is met
   in full. The top holds 2,152 hold buffers (target 2,000, release 1.0 had
   3,994). The gated registers spread over 42.7 ps at SS (target 20, before
