@@ -303,9 +303,15 @@ build's. Eleven faults or weaknesses were shown, one of high severity.
        off and keep equal counts, and FF is not looked at. After extraction
        the split is 31.0 ps at SS and 18.5 ps at FF.
      - medium
-     - Open. Both half counts belong in the trim's search over both corners,
-       which on the development build lowers the worst half from 22.8 to
-       10.0 ps.
+     - Open. The trim now takes each half's count over both corners at once
+       and reports each half's worst error (FLW-0947). Run after release 1.1
+       on a development build of the same sources: it kept 3 and 3 cells, the
+       release's counts, since at global route the halves already lie within
+       10.8 and 13.8 ps of the top's mean at the worse corner; the layout and
+       the 2,152 hold buffers came out the same. The split after extraction
+       therefore comes from what the estimate at global route leaves out, the
+       east half's coupling (previous row), not from the rounding. The
+       estimate of 10.0 ps for the worst half was not reached.
      - FLW-0947; ``make report-clock-groups``
      - open
    * - Hold across the boundary. Pass-through paths share only the clock pin

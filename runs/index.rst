@@ -283,3 +283,14 @@ is an estimate. Area is cell area without macros.
      - 0
      - 5,584
      - ``top_clock.rst``
+   * - after release 1.1: each trunk half's count over both corners
+       (development build from global route)
+     - solstice_voq
+     - global route
+     - +36.6 (flow)
+     - 0
+     - +10.0 (flow)
+     -
+     -
+     -
+     - ``top_clock.rst``

@@ -277,6 +277,27 @@ chains (``scan_lockup_11`` and ``_15``) changed size between ``DLLx1`` and
 ``DLLx2``, as the flow resized them.
 
 
+After the release: each half's count over both corners
+-----------------------------------------------------
+
+The review found each trunk half's delay count rounded at SS alone. The trim
+now chooses each half's count over both corners at once, against the mean of
+the top's registers, and reports each half's worst error. A development build
+of the release's sources with that change, from global route on, gave::
+
+    [INFO FLW-0947] trunk delay cells 2/2 to 3/3 (halves off the top's mean by
+    10.8/13.8 ps at worst), mean error 5.1 ps, branches clk_east 6 to 7,
+    clk_west_gates 0 to 0, clk_centre 2 to 3, clk_west 3 to 5
+    [INFO FLW-0960] 1730 of 3882 hold buffers removed, 244 refused by the layout tool
+
+These are the release's counts and its hold buffers exactly, so the change
+moves no cell on this design and was not carried further than global route.
+At global route both halves already sit within 14 ps of the top's mean; the
+31 ps split after extraction comes from the east half's coupling, which the
+estimate does not see. That is the fourth attempt on the hold buffers and on
+the offset, and it leaves both where the release stands.
+
+
 Job targets
 -----------
 

@@ -592,14 +592,37 @@ proc trim_clock_branches {} {
   }
 
   # Each half of the trunk then gets the count that brings its own
-  # partitions nearest the target at the first corner. The spine's signal
-  # wires load the east half more than the west.
-  set corner [lindex $corners 0]
-  set step [dict get $steps $corner]
-  set target [expr {[dict get $bases $corner partitions] + [dict get $best trunk] * $step}]
-  set half_new [lmap half {half0 half1} {
-    expr {max(0, int(round(($target - [dict get $bases $corner $half]) / $step)))}
-  }]
+  # partitions nearest the mean of the top's registers over every corner at
+  # once. The spine's signal wires load the east half more than the west, and
+  # a delay cell scales otherwise between corners than the wires do, so a
+  # count rounded at one corner alone can leave a half far off at another.
+  set top_means {}
+  foreach corner $corners {
+    set step [dict get $steps $corner]
+    set sum 0
+    foreach branch $branches {
+      set arrival [expr {[dict get $bases $corner $branch] + [dict get $best counts $branch] * $step}]
+      set sum [expr {$sum + [dict get $weights $branch] * $arrival}]
+    }
+    dict set top_means $corner [expr {$sum / $total}]
+  }
+  set half_new {}
+  set half_errors {}
+  foreach half {half0 half1} {
+    set chosen {}
+    for {set count 0} {$count <= [lindex [lsort -integer $half_counts] end] + 6} {incr count} {
+      set error 0
+      foreach corner $corners {
+        set arrival [expr {[dict get $bases $corner $half] + $count * [dict get $steps $corner]}]
+        set error [expr {max($error, abs($arrival - [dict get $top_means $corner]))}]
+      }
+      if {[llength $chosen] == 0 || $error < [lindex $chosen 1] - 1e-9} {
+        set chosen [list $count $error]
+      }
+    }
+    lappend half_new [lindex $chosen 0]
+    lappend half_errors [format %.1f [lindex $chosen 1]]
+  }
 
   # New chains
   set ::clock_delay_cells {}
@@ -620,7 +643,8 @@ proc trim_clock_branches {} {
       }
     }
   }
-  utl::info FLW 947 "trunk delay cells [join $half_counts /] to [join $half_new /], mean error\
+  utl::info FLW 947 "trunk delay cells [join $half_counts /] to [join $half_new /] (halves off the\
+    top's mean by [join $half_errors /] ps at worst), mean error\
     [format %.1f [dict get $best mean]] ps, branches\
     [join [lmap branch $::clock_branches {format "%s %d to %d" $branch [dict get $counts $branch] \
     [dict get $best counts $branch]}] {, }]"
