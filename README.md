@@ -97,6 +97,9 @@ What is open:
   configuration wires beside it in the spine, and reaches its partitions about
   30 ps later. No check times crosstalk on it (design review, changed
   clocking plan).
+- The build is for a plain `make`: with `make -j`, the layout flow's own
+  steps inherit the job server and run out of order, and one prerequisite of
+  the top's placement (the partition's chain order) has no rule of its own.
 - The hand-off GDS draws the register files and the route table from their
   LEF abstracts, because the kit has no layout for them.
 
