@@ -275,7 +275,7 @@ is an estimate. Area is cell area without macros.
    * - release 1.1 run, ``make signoff SIGNOFF_JOBS=12`` on an empty build
        folder (``119acd0``); the release bars on its build
      - solstice_voq
-     - GDS, whole sign-off, SIGNOFF PASS; release bars running
+     - GDS, whole sign-off, SIGNOFF PASS; release bars SIGNOFF PASS (30 passed)
      - +46.8
      - 0
      - +8.4 (FF)

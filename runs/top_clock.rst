@@ -266,7 +266,7 @@ the hand-off views written and read back included.
 
 The release bars then ran on that build, one level at a time with their own
 output folders: ``signoff run signoff/voq_port.toml --release`` gave
-``SIGNOFF PASS voq_port: 29 passed``, with nothing open. The top's release bars, ``signoff run signoff/solstice_voq.toml --release``, were running when this record was written.
+``SIGNOFF PASS voq_port: 29 passed``, with nothing open. ``signoff run signoff/solstice_voq.toml --release`` gave ``SIGNOFF PASS solstice_voq: 30 passed``, with nothing open, and the same figures. Release 1.1 is released on these two runs.
 
 ``doc/integration_tables.py`` regenerated the integration tables from this
 build (stamped at ``119acd0``). The top's clock pin now reads 494 ps (slow),

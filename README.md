@@ -23,7 +23,7 @@ end.
 
 ## Status
 
-**Release 1.1 is the release candidate; release 1.0 stays the release until the top's release bars pass** (see Releases below). It rebuilt the top's
+**Release 1.1 is the release** (see Releases below). It rebuilt the top's
 clock and its hold repair (`runs/top_clock.rst`). Its release run was one
 `make signoff SIGNOFF_JOBS=12` from an empty build folder on a clean clone of
 commit `119acd0`, with the locked limits compared (1 h 32 min here). It gave
@@ -31,7 +31,7 @@ commit `119acd0`, with the locked limits compared (1 h 32 min here). It gave
 all 21 own checks passed (flat timing, IR sum, scan shift, four-state reset,
 bench with assertions, partition budgets, the clock and hold-buffer reports,
 hand-off views read back). The release bars (`signoff run signoff/NAME.toml
---release`) then ran on that build: `voq_port` gave `SIGNOFF PASS` with 29 passed, nothing open; the top's release bars were still running when this commit was made (`runs/top_clock.rst`, Release run). The integration
+--release`) then ran on that build: `SIGNOFF PASS` for `voq_port` (29 passed) and `solstice_voq` (30 passed), nothing open (`runs/top_clock.rst`, Release run). The integration
 tables (`doc/integration_tables.rst`) and the hand-off views come from that
 build. Every figure below names that run. The partition's layout and views
 are identical to release 1.0's. `signoff/pending` is empty. Four of the
@@ -46,7 +46,7 @@ released it. Tags are not used, since they do not travel with every copy.
 | Release | Run on | Released by | What it brought |
 |---|---|---|---|
 | 1.0 | `a71d804` | `30bc20f` | both levels signed off, hand-off views, integration notes |
-| 1.1 | `119acd0` | not yet: the top's release bars are running | the top's clock tree to the candidate table's gates, clock balance at global route, hold repair on extraction-like estimates, surplus hold buffers removed |
+| 1.1 | `119acd0` | the commit after `e5094ec`, which records both levels' release bars | the top's clock tree to the candidate table's gates, clock balance at global route, hold repair on extraction-like estimates, surplus hold buffers removed |
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
