@@ -266,7 +266,19 @@ the hand-off views written and read back included.
 
 The release bars then ran on that build, one level at a time with their own
 output folders: ``signoff run signoff/voq_port.toml --release`` gave
-``SIGNOFF PASS voq_port: 29 passed``, with nothing open. ``signoff run signoff/solstice_voq.toml --release`` gave ``SIGNOFF PASS solstice_voq: 30 passed``, with nothing open, and the same figures. Release 1.1 is released on these two runs.
+``SIGNOFF PASS voq_port: 29 passed``, with nothing open. ``signoff run signoff/solstice_voq.toml --release`` gave ``SIGNOFF PASS solstice_voq: 30 passed``, with nothing open, and the same figures. Release 1.1 is released on these two runs. Excerpts of the two release-bar runs::
+
+    signoff 1.6d: voq_port (block, asap7)
+    PASS  slack        36 of 36 items passed
+    PASS  clocks       10 of 10 items passed
+    PASS  drc          3 of 3 items passed
+    SIGNOFF PASS voq_port: 29 passed
+    signoff 1.6d: solstice_voq (block, asap7)
+    PASS  slack        42 of 42 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  clocks       10 of 10 items passed
+    SIGNOFF PASS solstice_voq: 30 passed
+
 
 ``doc/integration_tables.py`` regenerated the integration tables from this
 build (stamped at ``119acd0``). The top's clock pin now reads 494 ps (slow),

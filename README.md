@@ -46,7 +46,7 @@ released it. Tags are not used, since they do not travel with every copy.
 | Release | Run on | Released by | What it brought |
 |---|---|---|---|
 | 1.0 | `a71d804` | `30bc20f` | both levels signed off, hand-off views, integration notes |
-| 1.1 | `119acd0` | the commit after `e5094ec`, which records both levels' release bars | the top's clock tree to the candidate table's gates, clock balance at global route, hold repair on extraction-like estimates, surplus hold buffers removed |
+| 1.1 | `119acd0` | `690a594` | the top's clock tree to the candidate table's gates, clock balance at global route, hold repair on extraction-like estimates, surplus hold buffers removed |
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
