@@ -624,6 +624,17 @@ proc trim_clock_branches {} {
     lappend half_errors [format %.1f [lindex $chosen 1]]
   }
 
+  # The error of the partitions' mean once each half has its own count
+  set mean_error 0
+  foreach corner $corners {
+    set step [dict get $steps $corner]
+    set sum 0
+    foreach half $halves {
+      set sum [expr {$sum + [dict get $bases $corner half$half] + [lindex $half_new $half] * $step}]
+    }
+    set mean_error [expr {max($mean_error, abs([dict get $top_means $corner] - $sum / [llength $halves]))}]
+  }
+
   # New chains
   set ::clock_delay_cells {}
   foreach load $trunk count $half_counts count_new $half_new {
@@ -645,7 +656,7 @@ proc trim_clock_branches {} {
   }
   utl::info FLW 947 "trunk delay cells [join $half_counts /] to [join $half_new /] (halves off the\
     top's mean by [join $half_errors /] ps at worst), mean error\
-    [format %.1f [dict get $best mean]] ps, branches\
+    [format %.1f $mean_error] ps, branches\
     [join [lmap branch $::clock_branches {format "%s %d to %d" $branch [dict get $counts $branch] \
     [dict get $best counts $branch]}] {, }]"
   detailed_placement
