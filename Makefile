@@ -4,6 +4,15 @@ SHELL := /bin/bash
 .SUFFIXES:
 
 BUILD     := build
+
+# SERIAL BUILD
+# The layout flow's sub-make would share a parallel make's job server and run
+# its steps out of order, so a parallel make is refused.
+ifeq ($(MAKELEVEL),0)
+ifneq ($(filter-out -j1,$(filter -j%,$(MAKEFLAGS))),)
+$(error run a plain make: the layout flow's steps are ordered for a serial build, and $(filter -j%,$(MAKEFLAGS)) would run them out of order)
+endif
+endif
 # Synthesis and placement results depend on the thread count, so it is fixed
 # and every run repeats exactly.
 override NUM_CORES := 8
@@ -92,6 +101,10 @@ $(BUILD)/voq_port/place.inputs: $(VOQ_PORT_RESULTS)/2_floorplan.def $(VOQ_PORT_R
 	$(content_stamp)
 
 $(VOQ_PORT_RESULTS)/2_floorplan.sdc: $(VOQ_PORT_RESULTS)/2_floorplan.def ;
+
+# The chain order is written when the chains are stitched, after global
+# placement, and the top's placement reads it.
+$(VOQ_PORT_RESULTS)/scan_chains.txt: $(VOQ_PORT_RESULTS)/3_3_place_gp.def ;
 
 # The netlist proved equal to the RTL is the last one of the flow that CI runs,
 # after global placement, unless another stage is named.
