@@ -29,3 +29,6 @@ $(SOLSTICE_VOQ_MODE_SDCS) &: $(SOLSTICE_VOQ_RESULTS)/6_final.def $(VOQ_PORT_VIEW
 	$(call write_mode_sdc,shift,slow,$(SLOW_LIBS) $(VOQ_PORT_VIEWS)/voq_port_slow.lib,$(SOLSTICE_VOQ_RESULTS),flow/constraints/solstice_voq_shift.sdc,$(SOLSTICE_VOQ_CONSTRAINTS))
 	$(call write_mode_sdc,shift,typical,$(TYPICAL_CORNER_LIBS) $(VOQ_PORT_VIEWS)/voq_port_typical.lib,$(SOLSTICE_VOQ_RESULTS),flow/constraints/solstice_voq_shift.sdc,$(SOLSTICE_VOQ_CONSTRAINTS))
 	$(call write_mode_sdc,shift,fast,$(FAST_CORNER_LIBS) $(VOQ_PORT_VIEWS)/voq_port_fast.lib,$(SOLSTICE_VOQ_RESULTS),flow/constraints/solstice_voq_shift.sdc,$(SOLSTICE_VOQ_CONSTRAINTS))
+
+# The spine's clock runs keep to M6 and M7 (tools/clock_spine.tcl).
+ORFS_SOLSTICE_VOQ += TOP_CLOCK_SPINE_SETTINGS=$(abspath tools/clock_spine.tcl)
