@@ -76,6 +76,7 @@ proc group_of {inst} {
 
 set arrivals {}
 set slews {}
+set partition_arrivals {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} {
@@ -83,6 +84,7 @@ foreach inst [$block getInsts] {
     set arrival [arrival $pin]
     set slew [get_property $pin slew_max_rise]
     dict lappend arrivals partition_pins $arrival
+    lappend partition_arrivals [list [lindex [$inst getLocation] 0] $arrival]
     if {$partition_text ne ""} {
       set insertion [expr {([liberty_values $partition_text min_clock_tree_path $slew] + \
                             [liberty_values $partition_text max_clock_tree_path $slew]) / 2}]
@@ -101,6 +103,15 @@ foreach inst [$block getInsts] {
   set group [group_of $inst]
   dict lappend arrivals $group [arrival $pin]
   dict lappend slews $group [get_property $pin slew_max_rise]
+}
+
+# TRUNK HALVES
+# The western four partitions hang on one half of the trunk, the eastern four
+# on the other.
+set partition_arrivals [lsort -integer -index 0 $partition_arrivals]
+set half [expr {[llength $partition_arrivals] / 2}]
+foreach side {west east} first [list 0 $half] last [list [expr {$half - 1}] end] {
+  dict set arrivals partition_pins_$side [lmap pair [lrange $partition_arrivals $first $last] {lindex $pair 1}]
 }
 
 # REPORT

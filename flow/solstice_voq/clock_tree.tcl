@@ -347,6 +347,30 @@ foreach inst $::clock_trunk_cells {
 }
 global_connect
 
+# SPINE RULE
+# The clock runs along the spine keep signal wires three tracks away. On
+# their neighbouring tracks the coupling was up to twice their grounded
+# capacitance, and more on the busy east half of the spine than on the west.
+# The branch and cluster nets in the regions are left free: with the rule
+# there, W's crowding cost 15 ps of setup and 1 ps of hold.
+if {[env_var_exists_and_non_empty TOP_CLOCK_SPINE_RULE]} {
+  create_ndr -name clock_spine {*}$::env(TOP_CLOCK_SPINE_RULE)
+  set ::clock_spine_nets {}
+  foreach inst $::clock_trunk_cells {
+    set name [[[$inst findITerm Y] getNet] getName]
+    if {[regexp {^clk_(root|trunk\d*(_detour)?(_repeater\d+)?|(west|west_gates|centre|east)_repeater\d+)_net$} $name]} {
+      assign_ndr -ndr clock_spine -net $name
+      lappend ::clock_spine_nets $name
+    }
+  }
+  utl::info FLW 932 "spine rule $::env(TOP_CLOCK_SPINE_RULE) on [llength $::clock_spine_nets] clock nets"
+
+  # The layout tool's own settings keep these nets on the spine's layers.
+  if {[info exists ::env(TOP_CLOCK_SPINE_SETTINGS)]} {
+    source $::env(TOP_CLOCK_SPINE_SETTINGS)
+  }
+}
+
 # TREES
 # The tree builder grows a tree on each register branch net. Without the list
 # it would buffer the trunk again. The trees get no

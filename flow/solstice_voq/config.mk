@@ -90,11 +90,10 @@ export PRE_CTS_TCL            = $(TOP_FLOW)/clock_tree.tcl
 export POST_CTS_TCL           = $(TOP_FLOW)/clock_repair.tcl
 export SETUP_SLACK_MARGIN     = 10
 
-# A hold margin of 10 ps left the first layout 8 ps short at FF at sign-off
-# (cong_in_valid into u_link_intake) and the second one 0.1 ps over. A margin
-# of 20 ps left 4.7 ps in the flow's final report of the first layout, and is
-# the next run.
-export HOLD_SLACK_MARGIN      = 10
+# With the spine rule, a hold margin of 10 ps left the gated registers of the
+# candidate table 7.7 ps at FF at sign-off, 2.3 ps below the flow's figure. A
+# margin of 13 ps aims at the 9.9 ps that release 1.0 had.
+export HOLD_SLACK_MARGIN      = 13
 
 # Hold buffers come out again after global route where 2 ps beyond the
 # margins remain without them (hold_recovery.tcl).
@@ -106,6 +105,9 @@ export TOP_CLOCK_REPEATER_SPACING = 100
 # The trunk's detour is left out. With 120 um, which would have replaced the
 # trunk's delay cells, global route overflowed at the south band's west end.
 export TOP_CLOCK_TRUNK_DETOUR     = 0
+# The clock runs along the spine keep other wires three tracks away on the
+# layers they run on.
+export TOP_CLOCK_SPINE_RULE       = -spacing {M4:M7 *7}
 export TOP_CLOCK_DELAY_CELL       = BUFx2_ASAP7_75t_R
 export TOP_CLOCK_DELAY_STEP       = 23
 

@@ -72,7 +72,7 @@ $(SOLSTICE_VOQ_RESULTS)/3_5_place_dp.def $(SOLSTICE_VOQ_RESULTS)/3_6_place_repai
 # settings, and restarts from the saved database of that stage. The timing
 # summary is the partition flow's.
 SOLSTICE_VOQ_SUMMARY      := flow/voq_port/timing_summary.tcl
-SOLSTICE_VOQ_CTS_FILES    := tools/top_repair.tcl tools/top_estimates.tcl $(addprefix flow/solstice_voq/,clock_tree.tcl clock_repair.tcl clock_balance.tcl \
+SOLSTICE_VOQ_CTS_FILES    := tools/top_repair.tcl tools/top_estimates.tcl tools/clock_spine.tcl $(addprefix flow/solstice_voq/,clock_tree.tcl clock_repair.tcl clock_balance.tcl \
 	scan_enable.tcl) $(SOLSTICE_VOQ_SUMMARY)
 SOLSTICE_VOQ_GRT_FILES    := tools/top_repair.tcl tools/top_estimates.tcl $(addprefix flow/solstice_voq/,global_route.tcl save_global_route.tcl \
 	clock_balance.tcl hold_recovery.tcl scan_enable.tcl) $(SOLSTICE_VOQ_SUMMARY)
