@@ -202,6 +202,7 @@ include tools/tools.mk
 include checks/sim_checks.mk
 include flow/solstice_voq/top.mk
 include checks/flat_checks.mk
+include checks/crosstalk/crosstalk.mk
 
 # HAND-OFF
 # GDS with the macros' abstracts drawn in, abstract, one Liberty model per

@@ -102,6 +102,31 @@ check-bad-inputs:
 		$(PARTITION_BUDGETS) --config $(BAD_CASES)/checks_partition_budgets/voq_port.toml
 	checks/expect_failure.sh "cannot read" -- \
 		$(PARTITION_BUDGETS) --config $(BAD_CASES)/checks_missing/voq_port.toml
+	checks/expect_failure.sh "run 'root' couples 31.2% of 3.2 fF to signal nets, above 10%" -- \
+		$(CHECK_PYTHON) checks/clock_coupling.py --spef $(BAD_CASES)/checks_clock_coupling/level.spef \
+		--def $(BAD_CASES)/checks_clock_coupling/level.def --run 'root=clk$$' --run 'leaves=clk_leaf' --check --limit 10
+	checks/expect_failure.sh "unparsed line" -- \
+		$(CHECK_PYTHON) checks/clock_coupling.py --spef $(BAD_CASES)/checks_clock_coupling/unparsed.spef \
+		--def $(BAD_CASES)/checks_clock_coupling/level.def --run 'root=clk$$' --run 'leaves=clk_leaf'
+
+# CLOCK COUPLING
+# The top's clock runs in the spine, each with its coupling to signal nets
+# from sign-off's parasitics, against the 10% that the spine's clock runs are
+# held to. The trees that the tree builder grows below the branches, and the
+# gated leaves, are listed apart.
+CLOCK_RUNS = --run 'root=(clk|clk_root_net)$$' --run 'pair nodes=clk_trunk[01][01]_net$$' \
+	--run 'trunk west=clk_trunk0' --run 'trunk east=clk_trunk1' --run 'W registers=clk_west(?!_gates)' \
+	--run 'W gates=clk_west_gates' --run 'C=clk_centre' --run 'E=clk_east' \
+	--side-run 'W register tree=clknet_.*_clk_west_net$$' --side-run 'gate clusters=clk_gate_cluster' \
+	--side-run 'C tree=clknet_.*_clk_centre_net$$' --side-run 'E tree=clknet_.*_clk_east_net$$' \
+	--side-run 'gate leaves=clk_gate_leaf'
+
+.PHONY: report-clock-coupling
+report-clock-coupling:
+	$(CHECK_PYTHON) checks/clock_coupling.py --spef $(TOP_SIGNOFF)/parasitics/SS.spef \
+		--def $(TOP_SIGNOFF)/layout/final.def $(CLOCK_RUNS) --limit 10 \
+		--csv $(BUILD)/solstice_voq/clock_coupling.csv > $(BUILD)/solstice_voq/clock_coupling.txt
+	sed -n '1,/^Limit/p' $(BUILD)/solstice_voq/clock_coupling.txt
 
 # PARTITION BUDGETS
 # One set of figures: the specification's table, the partition's constraints
@@ -117,6 +142,7 @@ check-partition-budgets:
 # The partition is built through placement and proved equal to its RTL. The
 # top is checked on its synthesized netlist, because CI does not place it.
 CI_STEPS := kit signoff-bench-voq_port signoff-bench-solstice_voq check-bad-inputs check-sim-bad-inputs \
+            check-flat-bad-inputs check-crosstalk-bad-inputs \
             check-bench-assertions check-handoff-bad-inputs check-partition-budgets check-reset-xstate-voq_port check-reset-xstate-solstice_voq \
             place-voq_port eq-voq_port signoff-early-voq_port check-placed-voq_port check-slvt-voq_port \
             check-scan-shift-voq_port synth-solstice_voq signoff-early-solstice_voq check-withdrawn
@@ -134,8 +160,8 @@ SIGNOFF_STEPS := signoff-voq_port signoff-solstice_voq \
                  check-bump-sources \
                  check-scan-shift-voq_port check-scan-shift-solstice_voq \
                  check-reset-xstate-voq_port check-reset-xstate-solstice_voq check-reset-xstate-voq_port-netlist \
-                 check-flat-timing check-ir-sum check-bench-assertions check-partition-budgets \
-                 report-clock-groups report-hold-buffers handoff check-handoff
+                 check-flat-timing check-crosstalk-bound check-ir-sum check-bench-assertions check-partition-budgets \
+                 report-clock-groups report-hold-buffers report-clock-coupling handoff check-handoff
 
 .PHONY: signoff
 signoff:

@@ -21,7 +21,7 @@ FLAT_LEFS = $(KIT)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(KIT)/lef/a
 # Both levels are read as sign-off wrote them: each layout/final.v and the
 # parasitics of each corner, the partition's once for every copy. Setup is
 # timed at SS, hold at SS and FF, one corner and mode to a session.
-FLAT_TIMING_JOBS ?= 3
+FLAT_TIMING_JOBS ?= 4
 FLAT_ESTIMATE_DEF ?= $(TOP_RESULTS)/4_cts.def
 
 FLAT_TIMING = $(CHECK_PYTHON) checks/flat_timing/flat_timing.py --top solstice_voq --block voq_port \

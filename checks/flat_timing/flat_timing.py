@@ -158,6 +158,8 @@ def time_session(arguments, session, top_netlist, top_spef, libraries):
         "FLAT_BLOCK_NETLIST": arguments.block_netlist,
         "FLAT_TOP_SPEF": top_spef[corner],
         "FLAT_BLOCK_SPEF": arguments.block_spefs[corner],
+        "FLAT_TOP_SPEF_EARLY": arguments.top_spefs_early.get(corner, ""),
+        "FLAT_BLOCK_SPEF_EARLY": arguments.block_spefs_early.get(corner, ""),
         "FLAT_SDC": arguments.modes[mode],
         "FLAT_TYPICAL_MACROS": " ".join(arguments.typical_macro),
         "FLAT_CHECKS": " ".join(checks),
@@ -167,6 +169,8 @@ def time_session(arguments, session, top_netlist, top_spef, libraries):
     run_tool(command, environment, os.path.join(folder, "sta.log"), arguments.timeout)
 
     rows = read_results(os.path.join(folder, "results.tsv"))
+    if arguments.top_spefs_early and rows.get("scenes") != [["bound"]]:
+        raise CannotRun(f"the early parasitics were not put into a scene of their own (scenes {rows.get('scenes')})")
     to_ns = float(rows["time_unit"][0][0]) * 1e9
     paths = {}
     for scope, report in rows["report"]:
@@ -201,6 +205,10 @@ def main():
     parser.add_argument("--rc-script", help="the kit's wire RC settings for --top-def")
     parser.add_argument("--block-netlist", required=True)
     parser.add_argument("--block-spef", action="append", default=[], metavar="CORNER=FILE")
+    parser.add_argument("--top-spef-early", action="append", default=[], metavar="CORNER=FILE",
+                        help="the top's parasitics for early arrival, with --top-spef taken for late arrival")
+    parser.add_argument("--block-spef-early", action="append", default=[], metavar="CORNER=FILE",
+                        help="the partition's parasitics for early arrival")
     parser.add_argument("--lib", action="append", default=[], metavar="CORNER=FILE",
                         help="a cell or macro library of a corner")
     parser.add_argument("--mode", action="append", default=[], metavar="MODE=SDC")
@@ -244,6 +252,21 @@ def main():
         top_spef = {corner: need(top_spefs[corner][0]) for corner in corners}
     need(arguments.block_netlist)
     arguments.block_spefs = {corner: need(block_spefs[corner][0]) for corner in corners}
+
+    # EARLY PARASITICS
+    top_early = keyed(arguments.top_spef_early, "--top-spef-early")
+    block_early = keyed(arguments.block_spef_early, "--block-spef-early")
+    arguments.top_spefs_early = {}
+    arguments.block_spefs_early = {}
+    if top_early or block_early:
+        if estimate:
+            raise CannotRun("early parasitics need the top's extracted parasitics, not --top-def")
+        for corner in corners:
+            for option, files in (("--top-spef-early", top_early), ("--block-spef-early", block_early)):
+                if corner not in files:
+                    raise CannotRun(f"no {option} for corner {corner}")
+        arguments.top_spefs_early = {corner: need(top_early[corner][0]) for corner in corners}
+        arguments.block_spefs_early = {corner: need(block_early[corner][0]) for corner in corners}
     os.makedirs(arguments.work, exist_ok=True)
     libraries = {corner: session_libraries(libraries[corner], os.path.join(arguments.work, "liberty", corner))
                  for corner in corners}
@@ -257,6 +280,11 @@ def main():
     else:
         top_netlist = arguments.top_netlist
         label = f"extracted: {top_netlist} with {', '.join(sorted(set(top_spef.values())))}"
+        if arguments.top_spefs_early:
+            early = sorted(set(arguments.top_spefs_early.values()) | set(arguments.block_spefs_early.values()))
+            label = (f"BOUND: late arrival from {', '.join(sorted(set(top_spef.values())))} and the partition's "
+                     f"{', '.join(sorted(set(arguments.block_spefs.values())))}, early arrival from {', '.join(early)}")
+            print(label)
 
     # TIMING
     sessions = []

@@ -43,34 +43,63 @@ foreach macro $::env(FLAT_TYPICAL_MACROS) {
 }
 
 # PARASITICS
-read_spef $::env(FLAT_TOP_SPEF)
-foreach partition $partitions {
-  read_spef -path $partition $::env(FLAT_BLOCK_SPEF)
+# With early parasitics the normal files are read as the late set, and both
+# sets are given to a scene of their own. This timer leaves the default scene
+# unannotated when read_spef is given -min or -max alone.
+set early_top [expr {[info exists ::env(FLAT_TOP_SPEF_EARLY)] ? $::env(FLAT_TOP_SPEF_EARLY) : ""}]
+if {$early_top eq ""} {
+  set spef_names {{}}
+  read_spef $::env(FLAT_TOP_SPEF)
+  foreach partition $partitions {
+    read_spef -path $partition $::env(FLAT_BLOCK_SPEF)
+  }
+} else {
+  set spef_names {late early}
+  foreach {name top block} [list late $::env(FLAT_TOP_SPEF) $::env(FLAT_BLOCK_SPEF) \
+                              early $early_top $::env(FLAT_BLOCK_SPEF_EARLY)] {
+    read_spef -name $name $top
+    foreach partition $partitions {
+      read_spef -name $name -path $partition $block
+    }
+  }
+  define_scene bound -mode default -liberty $::env(FLAT_LIBS) -spef_min early -spef_max late
+  result scenes {*}[get_scenes *]
 }
 
 # An output that drives nothing needs no parasitics.
-with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
-set kind ""
-foreach line [split $annotation \n] {
-  if {[regexp {^Found \d+ (unannotated|partially unannotated) drivers} $line -> kind]} {
-    continue
+foreach name $spef_names {
+  # The report command is built here because with_output_to_variable runs its
+  # body in another scope and returns no text when a variable there is unset.
+  set command [list report_parasitic_annotation -report_unannotated]
+  if {$name ne ""} {
+    lappend command -name $name
   }
-  if {$kind eq "" || ![regexp {^ (\S+)$} $line -> name]} {
-    continue
+  with_output_to_variable annotation $command
+  if {![regexp {Found \d+ unannotated drivers} $annotation]} {
+    error "no parasitic annotation report for the set '$name'"
   }
-  set driver [get_pins -quiet $name]
-  if {$driver ne ""} {
-    set net [get_nets -quiet -of_objects $driver]
-  } else {
-    set net [get_nets -quiet $name]
-  }
-  if {$net in {{} NULL}} {
-    continue
-  }
-  set loads [concat [get_pins -quiet -of_objects $net -filter "direction == input"] \
-    [get_ports -quiet -of_objects $net -filter "direction == output"]]
-  if {[llength $loads]} {
-    result unannotated $kind $name [get_full_name $net]
+  set kind ""
+  foreach line [split $annotation \n] {
+    if {[regexp {^Found \d+ (unannotated|partially unannotated) drivers} $line -> kind]} {
+      continue
+    }
+    if {$kind eq "" || ![regexp {^ (\S+)$} $line -> pin]} {
+      continue
+    }
+    set driver [get_pins -quiet $pin]
+    if {$driver ne ""} {
+      set net [get_nets -quiet -of_objects $driver]
+    } else {
+      set net [get_nets -quiet $pin]
+    }
+    if {$net in {{} NULL}} {
+      continue
+    }
+    set loads [concat [get_pins -quiet -of_objects $net -filter "direction == input"] \
+      [get_ports -quiet -of_objects $net -filter "direction == output"]]
+    if {[llength $loads]} {
+      result unannotated [string trim "$kind $name"] $pin [get_full_name $net]
+    }
   }
 }
 
