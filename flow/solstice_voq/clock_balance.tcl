@@ -553,9 +553,10 @@ proc trim_clock_branches {} {
   }
 
   # The trunk count, and each branch's, that bring the mean of the top's
-  # registers nearest the partitions' at every corner. A branch's own error
-  # counts a fifth as much, and each cell a little, so that no branch strays
-  # far and the fewest cells serve.
+  # registers nearest the partitions' at every corner. The worst branch's own
+  # error counts as much, and each cell a little. Counted at a fifth, the
+  # branches spread over 34 ps at SS once the spine rule had made C and E
+  # faster, and the link inputs into W lost 12 ps of setup.
   set weights {}
   dict for {branch by_corner} [register_arrivals] {
     dict set weights $branch [llength [dict get $by_corner [lindex $corners 0]]]
@@ -582,7 +583,7 @@ proc trim_clock_branches {} {
         }
         set mean_error [expr {max($mean_error, abs($sum / $total - $target))}]
       }
-      set cost [expr {$mean_error + 0.2 * $branch_error + 0.01 * ($trunk_new + [tcl::mathop::+ {*}$choice])}]
+      set cost [expr {$mean_error + 1.0 * $branch_error + 0.01 * ($trunk_new + [tcl::mathop::+ {*}$choice])}]
       if {[dict size $best] == 0 || $cost < [dict get $best cost]} {
         set best [dict create cost $cost trunk $trunk_new counts [dict create {*}[concat {*}[lmap branch $branches count $choice {
           list $branch $count
