@@ -67,8 +67,8 @@ proc port_budget {reference pattern input_delay output_delay} {
 
 # North middle: port parser
 # The inputs carry 90 ps more than the top's budget and wire (530 = 400 + 40
-# + 90). At SS the top's reference register, timed late, stands 71 ps after
-# the early mean of the western partitions' registers and 42 ps after the
+# + 90). At SS the top's reference register, timed late, stands 78 ps after
+# the early mean of the western partitions' registers and 60 ps after the
 # eastern ones', from the derate on the clock paths that the levels do not
 # share and the trunk's east half arriving later. When this was 90 ps,
 # port_valid into the intake's space count missed by 26.5 ps in flat timing.

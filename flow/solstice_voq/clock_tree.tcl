@@ -43,9 +43,9 @@ if {[llength $partition_pins] != 8} {
   utl::error FLW 930 "clk reaches [llength $partition_pins] partition pins, not 8"
 }
 
-# The root stands midway between the two halves' nodes, about 10 um east of
-# the port, so that both halves have the same length of wire. C and the port
-# lie nearer the western node.
+# The root stands midway between the two halves' nodes, so that both halves
+# have the same length of wire. The partitions stand symmetrically about the
+# port, so this is the port's place to within two sites.
 set root_x [expr {([lindex $partition_pins 0 0] + [lindex $partition_pins 3 0] + \
   [lindex $partition_pins 4 0] + [lindex $partition_pins 7 0]) / 4}]
 
