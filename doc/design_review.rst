@@ -291,13 +291,16 @@ build's. Eleven faults or weaknesses were shown, one of high severity.
        about 14 fF switching against the clock edge would use the 12.3 ps of
        hold slack on ``port_desc`` at FF.
      - high
-     - Open. Double or fourfold spacing on the trunk (builds 18 to 20 of the
-       run record) did not lower the east half's coupling, and shields were
-       not tried. The reviewer's estimate is 7 M6 tracks for spacing on the
-       six clock runs, against about 30% free at the busiest cut.
-     - ``make report-clock-groups`` (partition pin spread); no check times
-       crosstalk
-     - open
+     - The spine's clock runs keep other wires three tracks away on M4 to M7
+       and are held to M6 and M7 (release 1.2 candidate,
+       ``runs/top_clock_spine.rst``). The spacing rule on M6 alone had let the
+       router move the runs onto M4. The east half's signal coupling fell
+       from 36.2 to 3.5 fF and the halves now lie 7.6 ps apart at SS.
+       Crosstalk is bounded by ``make check-crosstalk-bound``, which fails
+       (next section).
+     - ``make report-clock-groups``; ``make report-clock-coupling``;
+       ``make check-crosstalk-bound``
+     - trunk split fixed; crosstalk open
    * - Trunk halves. At global route the halves stand one delay cell apart.
        Each half is rounded against the common target, both land half a cell
        off and keep equal counts, and FF is not looked at. After extraction
@@ -382,3 +385,322 @@ build's. Eleven faults or weaknesses were shown, one of high severity.
      - ``make check-partition-budgets``; ``make check-flat-timing`` (setup
        SS)
      - fixed
+
+
+Review of the spine clock rule
+------------------------------
+
+Release 1.2's candidate gave the spine's clock runs a spacing rule and held
+them to M6 and M7 (specification, Spine and Clocking), added the crosstalk
+bound, and raised the flow's hold margin from 10 to 13 ps. The changed
+sections, the development build of the change and release 1.1's rebuilt
+layout were given to a reviewer who had no part in the change. The reviewer
+worked both corners, hold across the boundary, the spine's tracks at its
+busiest cut and an AHB-Lite write to ``BL_THRESH`` while traffic runs, with
+the builds' own figures and timing runs of their own on sign-off's
+parasitics and constraints. The figures are the development build's, whose
+layout the release 1.2 run repeats (``runs/top_clock_spine.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 30 16 16
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - Crosstalk bound on the ``BL_THRESH`` write. A write in data-phase
+       cycle c loads ``bl_med`` and ``bl_high`` (26 registers in E) at the
+       end of c, and in cycle c+1 their outputs switch about 500 ps into the
+       cycle at SS (E's registers at 456 ps late, plus clock to output) and
+       run 360 um west to ``u_backlog_sum`` in C. On the development layout
+       these chains run on M6 four tracks from ``clk_east_repeater3_net`` for
+       72 um, and from ``clk_root_net`` (18.5 um), ``clk_centre_repeater1_net``
+       (14.7 um) and ``clk_trunk1_net`` (12.8 um). They give
+       ``clk_east_repeater3_net`` 1.33 fF of its 2.13 fF of signal coupling
+       (12.2% of its 10.86 fF), and the spine runs 2.46 fF in all. The rising
+       edge leaves that segment's repeater at about 130 ps at FF (about 240 ps
+       at SS), and the falling edge half a period later, so the write can't
+       move either edge. The bound still doubles this
+       coupling late and drops it early in the same run, without timing
+       windows, and keeps the coupling grounded once on the ``bl_*`` side. Its
+       failing paths on release 1.1 (hold -145.1 ps at SS and -98.4 ps at FF,
+       setup -104.4 ps at SS on ``ahb_hwdata[16]`` into ``LINK_PATH``) count
+       from the input budgets' reference register, a gated register
+       (``g_group[213].row[8]`` on this build). It hangs on gated leaves with
+       1,585 fF of signal coupling (32%), and the rule doesn't change them.
+     - high
+     - Open. The spine rule doesn't reach the paths that fail the bound, so
+       ``crosstalk_bound`` will stay in ``signoff/pending`` and release 1.2
+       can't be signed off while it's listed. It would need a bound that
+       takes switching windows (at least the half-cycle offset of
+       register-launched spine wires), or an input reference register on a
+       ruled branch with no gated leaf.
+     - ``make check-crosstalk-bound``; ``make report-clock-coupling``
+     - open: in the release 1.2 candidate run the bound misses hold by
+       25.1 ps at SS and 17.6 ps at FF and setup by 24.4 ps at SS, on input
+       ports alone (-145.1, -98.4 and -104.4 ps on release 1.1)
+   * - Coupling against the 10% target. ``checks/clock_coupling.py`` on the
+       development build's SS parasitics puts the root at 16.5%, W registers
+       at 12.1%, W gates at 19.6%, C at 13.4% and E at 12.3%. The trunk halves
+       (2.9% and 7.5%) and the pair nodes (3.8%) meet it. The unruled region
+       ends carry most of the excess: ``clk_west_gates_net`` 7.7 of 16.7 fF
+       (46%), ``clk_west_net`` 33% and ``clk_east_net`` 34%. Ruled nets still
+       reach 17 to 20% (``clk_root_net`` 4.3 of 25.4 fF,
+       ``clk_east_repeater3_net``, ``clk_west_repeater3_net``,
+       ``clk_centre_repeater3_net``), from wires four pitches away, which the
+       report doesn't count as beside, and from the via stacks at the
+       repeaters. The report runs without ``--check`` in ``make signoff``,
+       so the misses fail nothing.
+     - medium
+     - Open. The target should be met, or limited to the ruled nets and
+       checked. Otherwise the specification should give the figure that is
+       reached.
+     - ``make report-clock-coupling``
+     - open
+   * - Branch balance after the trim. At global route the trim took C from 2
+       delay cells to 1, E from 6 to 5 and W from 3 to 4, which spreads the
+       branches. In the final report's extracted arrivals C is at 420.3 ps,
+       E at 423.5 ps and W at 454.1 ps at SS (34 ps), and 240.4, 244.4 and
+       259.7 ps at FF (19 ps). Release 1.1 had 497.1 to 508.3 ps at SS
+       (11 ps). The top's mean meets the partitions'. But W's registers now
+       arrive 6.4 ps after the gated registers' mean at SS (late arrivals),
+       against 25.0 ps before, and input setup into the link intake depends
+       on that gap. Top setup at SS went from +46.8 to +34.3 ps
+       (``cong_in_valid[9]`` into ``u_link_intake``) and from +46.8 to
+       +27.2 ps at a margin of 10.
+     - medium
+     - Open. The trim weighs the mean and a fifth of the worst branch. It
+       needs a bound on the spread between branches, or each branch counted
+       against the partitions as in release 1.1, before the count on the
+       mean.
+     - FLW-0947; the final report's clock arrival table; sign-off slack
+       (setup, SS)
+     - open
+   * - Spine tracks. At x = 500 um the routed top carries exactly the 83 M6,
+       135 M4 and 114 M2 signal wires and five runs (118 of 185 M6 tracks,
+       64%). From 505 to 549 um six runs pass, because the east half of the
+       trunk runs out to ``clk_trunk1`` at 593 um and back to ``clk_trunk10``
+       at 505 um, beside the pair node's own net (462 to 549 um). At 518 and
+       542 um, 85 signal wires and six runs take 125 tracks (68%), and M4
+       reaches 146 of 247 tracks (59%) at 540 um. The rule holds: the
+       nearest other M6 wire is four pitches from every run.
+     - low
+     - Open. The specification should count the trunk's return leg and give
+       68% and 59%. The cut still fits.
+     - top global route congestion report
+     - open
+   * - Hold margin. The comment in ``config.mk`` says that 13 ps aims at
+       9.9 ps at FF. Sign-off gives +8.8 ps (+7.7 ps at a margin of 10,
+       release 1.1 +8.4 ps) on a gated scan path (``g_group[177].row[1]``
+       into ``row[2]/SI``), whose two leaves of one gate differ by 55 ps
+       before 39.1 ps of pessimism removal. The flow's final report shows
+       +10.8 ps. Hold buffers in the link intake rose from 786 to 916.
+     - low
+     - Open. The margin buys 1 ps on the unruled gated leaves. The comment
+       should give 8.8 ps, or the leaf pairs should be sized against each
+       other.
+     - sign-off slack (hold, FF); ``make report-hold-buffers``
+     - open
+   * - Partition budgets. The section still derives the ``port_*`` input
+       margin from release 1.1: the east half 30 ps after the west, and 71.1
+       and 41.5 ps from the reference register to each half's partition mean.
+       With the rule the halves are 7.6 ps apart at SS. From the clock report
+       the offsets are about 62 ps (west) and 55 ps (east). These are
+       estimates that nobody has timed. The 530 ps budget still holds, but
+       the text and the partition constraints' comment (71 and 42 ps)
+       describe the old build.
+     - low
+     - Open. Re-derive both figures from the release 1.2 build.
+     - ``make check-partition-budgets``; ``make check-flat-timing`` (setup,
+       SS)
+     - open
+   * - Region ends. The specification says the region ends have no rule, but
+       ``clk_west_gates_repeater3_net`` carries it into W. It runs 66.6 um of
+       M7 down to the branch buffer at the middle of the 256 gates, which
+       takes seven M7 tracks through W. Its coupling is 6.8%, and M7 is 4%
+       used.
+     - low
+     - Open. Either say so in the specification, or end the ruled wire at the
+       spine.
+     - ``make report-clock-coupling`` (W gates)
+     - open
+
+We recomputed these figures from the development build and release 1.1's
+rebuilt layout, and they check out.
+
+* Trunk halves. On the clock report's late arrivals the west and east
+  partition pins are at 276.6 and 284.2 ps at SS (7.6 ps apart) and at 158.4
+  and 163.4 ps at FF (5.0 ps). Release 1.1 had 320.7 and 351.2 ps (30.5 ps)
+  and 178.9 and 197.5 ps (18.6 ps). The eight partitions' registers spread
+  over 8.6 ps at SS and 6.1 ps at FF, against 34.4 and 20.7 ps. In the final
+  report the top's mean stands 2.2 ps before the partitions' at SS and
+  4.1 ps after them at FF, against -7.3 and +3.7 ps. Both corners are
+  therefore within 5 ps, which the earlier corners row held to be out of
+  reach with 1.1's coupling.
+* Coupling on the trunk. The east half's signal coupling fell from 36.2 to
+  3.5 fF (64.5% to 7.5% of its total) and the west half's from 18.2 to
+  1.0 fF. The spine runs keep to M6 and M7, with at most 0.2 um of M4 per
+  run (via landings), so the 89 um M4 detour is gone. All 21 ruled nets
+  carry the rule in the DEF, as FLW-0932 reports. The trunk part of the
+  earlier high-severity row is met. Its crosstalk part stays open (first
+  row).
+* Estimate at global route. The trimmed estimate puts the top's mean at
+  -2.1 ps (SS) and +3.2 ps (FF) from the partitions', and extraction gives
+  -2.2 and +4.1 ps. Every branch and the partitions move together, by 7 to
+  11 ps at SS and 2.5 to 5.7 ps at FF. In release 1.1, E moved +6.6 ps and
+  the gated registers -9.1 ps apart from the rest.
+* Hold across the boundary at FF. These paths were timed on sign-off's
+  parasitics and constraints, and the same timing reproduces release 1.1's
+  +8.4 ps on ``port_desc[331]`` into ``u_port6``. The worst ``port_desc``
+  input is now +15.7 ps, into ``u_port4``. Its reference register arrives
+  at 242.3 ps early through the W gate branch, cluster, gate and leaf, and
+  the partition pin at 178.1 ps late through two trunk delay cells, the
+  first repeater, ``clk_trunk1`` and ``clk_trunk10``. They share only
+  ``clk`` and the root (3.1 ps of pessimism removal), and the unshared parts
+  carry about 12 and 7.5 ps of OCV. The worst ``xbar_gnt_valid`` input is
+  +23.9 ps (+14.5 ps on 1.1). ``bl_deq_egress`` from ``u_port3`` into
+  ``u_backlog_sum`` gives +43.0 ps (+19.4 ps): 144.5 ps early launch, 279.3 ps
+  late capture, about 19 ps of OCV. Partition hold buffers fell from 256 to
+  63 on the inputs and from 636 to 294 on the outputs. The structure in the earlier row is
+  unchanged, since only the root is shared.
+* Congestion. At global route M6 is 35.9% used (35.2% before) and M4 34.1%
+  (34.4%). The tightest gcell is 106% in W (105%), wire length is
+  532,574 um (532,208 um), and detailed routing and antennas are clean.
+* Hold buffers. The routed top holds 1,635 (2,152), as stated.
+
+After this review, one more change weighed the worst branch as much as the
+mean in the trim and set the root midway between the trunk halves' nodes
+(build 7 of the run record, the configuration of the release 1.2 candidate
+run). The same reviewer worked it again, timing both builds on sign-off's
+own parasitics as well as on the flow's extraction, and found three more
+weaknesses:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 30 16 16
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - Root position. The root did not move. ``clk_root`` stands at
+       x = 401.706 um on build 5 and 401.814 um on build 7, two sites apart,
+       and the ``clk`` port is at 402.348 um. The partitions stand
+       symmetrically about the port, so the old root (the port's x) was
+       already midway between ``clk_trunk0`` (210.978 um) and ``clk_trunk1``
+       (592.758 um). Both halves' first legs run 95.4 um from the root to
+       their first repeater on either build. The comment in
+       ``clock_tree.tcl`` and the specification ("about 10 um east of the
+       port") and the run record ("moved 10 um east") are wrong. Build 6
+       (+25.8 ps setup, halves 10.2 ps apart) and build 7 (+35.9 ps, 8.5 ps)
+       therefore differ by routing and repair from run to run. They do not
+       differ by the root. The halves remain apart (flow: 280.7 and 289.2 ps
+       at SS, 161.4 and 167.5 ps at FF, against 276.6 and 284.2, 158.4 and
+       163.4 on build 5). The difference starts after the first repeater,
+       where the halves stand within 0.8 ps (sign-off, SS). The east half's
+       leg from ``clk_trunk1_detour_repeater1`` to ``clk_trunk1`` is
+       106.5 um with 12.0 um of M7 in 14 pieces, against 97.1 um and 3 pieces
+       on the west. It reaches ``clk_trunk1`` 10.8 ps later, with a 53.8 ps
+       edge against 40.5 ps. ``clk_trunk1_net`` then carries 26.0 fF to
+       ground against 15.4 fF on ``clk_trunk0_net`` over the same 178 um
+       (flow: 20.9 and 15.7 fF), and the pair nodes end 17.3 ps apart.
+     - medium
+     - The comment, the specification and the run record now say that the
+       root already stood midway under the port. The rest of the gap lies in
+       the east half's own wires. One delay cell (23.6 ps at SS) is too
+       coarse to close it, so the east half's two nets would need a route as
+       straight as the west's, which is open.
+     - ``make report-clock-groups`` (trunk halves)
+     - text fixed; gap open
+   * - Flow and sign-off extraction. The clock report and the trim use the
+       flow's ``6_final.spef``. Sign-off's parasitics add a delay that
+       differs by branch. At SS late the C branch is 28.7 ps later than on
+       the flow's file (513.2 against 484.5 ps, 28.7 ps already at
+       ``clk_centre``), E 21.6 ps, W 19.3 ps, the gated registers 15.7 ps,
+       the west partition pins 11.8 ps and the east pins 21.8 ps. On
+       sign-off's parasitics the halves are therefore 18.4 ps apart at SS
+       (292.4 and 310.8 ps) and 11.2 ps at FF (169.6 and 180.8 ps), against
+       17.6 and 10.8 ps on build 5. The flow gives 8.5 and 6.1 ps. The four
+       branches (C, E, W, gated mean) spread over 28.4 ps at SS (W 484.8,
+       E 502.1, gated 503.7, C 513.2) and 19.6 ps at FF, against 24.9 and
+       16.0 ps on build 5. The flow's final report gives 16.9 and 12.7 ps.
+       With the trim's counts, C has become the latest branch at sign-off,
+       where W was on build 5.
+     - medium
+     - Open. The specification's clock figures and the earlier review's
+       7.6 ps are the flow's. The clock report should also run on sign-off's
+       parasitics. Otherwise the specification should give the sign-off
+       figures and state the difference.
+     - ``make report-clock-groups`` (flow parasitics only)
+     - open
+   * - Offset between the levels after the trim. At global route the new
+       weight kept every count from the tree step (trunk 2/2, C 2, E 6, W 3,
+       gates 0, on builds 6 and 7 alike). FLW-0947 reports a mean error of
+       7.9 ps (2.8 ps on build 5) and the halves 11.3 and 5.3 ps off the
+       top's mean. In the final report the top's mean stands 6.9 ps after the
+       partitions' at SS and 8.8 ps at FF, against 2.2 ps before and 4.1 ps
+       after on build 5. The top's insertion rose by 18.4 ps at SS (late
+       mean 487.1 to 505.5 ps) and 11.0 ps at FF, and the input reference
+       register (``g_group[72].row[1]``, gated) moved from 488.6 to 505.7 ps
+       late at SS. The later reference and the later C cost these margins:
+       ``bl_deq_egress`` of ``u_port3`` into ``u_backlog_sum`` holds at
+       +25.2 ps at FF (+43.0 ps on build 5, capture 301.1 against 279.3 ps
+       late) and +105.3 ps at SS (+130.4), and hold buffers on partition
+       outputs rose from 294 to 382. The same shift gains elsewhere:
+       ``port_desc`` hold at FF +19.8 ps (+15.7), ``xbar_gnt_valid``
+       +31.2 ps (+23.9), and no hold buffer is left between top inputs and
+       partition inputs (63).
+     - medium
+     - Open. The specification asks for the top's mean at the partitions'
+       mean at both corners, and the count now gives up 7 to 9 ps of it for
+       the spread. A count that bounds the spread and then meets the mean,
+       with each half counted apart, would keep both.
+     - FLW-0947; the final report's clock arrival table; sign-off slack
+       (hold, FF)
+     - open
+
+Each earlier row of this section, on build 7:
+
+* row 1: still holds. The input reference register is still gated
+  (``g_group[72].row[1]``, 505.7 ps late at SS), and
+  ``clk_east_repeater3_net`` carries 2.00 fF of coupling of 11.58 fF (17.3%,
+  against 2.13 of 10.86 fF). E's registers now arrive at 480.5 ps (flow, SS),
+  so ``bl_med`` and ``bl_high`` switch later still, far from either edge of
+  that segment. The candidate run (build 7's layout) timed the bound
+  afterwards: -25.1 ps hold at SS, -17.6 ps at FF, -24.4 ps setup at SS.
+* row 2: changed, still a miss. On sign-off's SS parasitics the report gives
+  root 16.8%, trunk west 16.1% (2.9% on build 5), trunk east 9.7%, pair nodes
+  5.6%, W registers 15.3%, W gates 17.7%, C 9.4% and E 11.7%, so five runs
+  miss 10%. The west half's largest aggressors (``net9177`` 1.47 fF,
+  ``net5488`` 1.20 fF) are not beside it. ``make signoff`` still runs the
+  report without ``--check``.
+* row 3: changed. The flow's final report puts C, E, W and the gated mean at
+  450.3, 446.4, 433.4 and 450.1 ps at SS (16.9 ps) and 261.9, 251.4, 249.4
+  and 262.1 ps at FF (12.7 ps). W's registers arrive 22.7 ps before the gated
+  mean (flow, late), against 6.4 ps after, and setup on ``cong_in_valid[15]``
+  into ``u_link_intake.head[15][6]`` is +35.9 ps at SS (+34.3 ps). Hold on
+  ``cong_in_valid`` at FF is +29.8 ps (+27.4 ps). On sign-off's parasitics the
+  spread is 28.4 ps at SS, and the cost moved to the offset between the
+  levels (new rows 2 and 3).
+* row 4: changed. At 500 um the routed top carries 78 M6, 123 M4 and 129 M2
+  signal wires and five runs. At 518 um 76 M6 wires and six runs take about
+  118 of 185 M6 tracks (64%), and M4 carries 128 of 247 tracks (52%) at
+  540 um. The specification's 83, 135 and 114 wires, 68% and 59% are build 5's
+  figures.
+* row 5: resolved on build 7. Sign-off hold at FF is +10.3 ps on a W path
+  (``u_link_intake.second[3][7]`` into ``second[3][1]``). The worst gated
+  scan path is +10.9 ps (``g_group[58].row[13]`` into ``g_group[52].row[13]``)
+  and ``g_group[177]`` gives +11.6 ps (+8.8 ps). This meets the 9.9 ps in the
+  ``config.mk`` comment. The gain comes from the trim, since the margin is
+  unchanged.
+* row 6: changed. Estimated in the same way (reference register late at SS,
+  less each half's early pin mean and the model's mean insertion of 177.4 ps),
+  the offsets are about 77 ps (west) and 60 ps (east) on build 7, against 62
+  and 46 ps on build 5. The west figure passes the specification's 71 ps, so
+  the 530 ps budget keeps about 13 ps rather than 19. This is an estimate,
+  and flat timing has not been run on build 7.
+* row 7: still holds. ``clk_west_gates_repeater3_net`` runs 67.5 um of M7 into
+  W (66.6 um), with 2.9% signal coupling (6.8%).

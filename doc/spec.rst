@@ -964,9 +964,24 @@ so this cut uses about 60% of them. M7 is vertical and M2 belongs to the
 repeater rows, so M4 and M6 carry every east-west wire. The registers that C
 reads (``BL_THRESH``, ``AGE`` and ``LINK_PATH``) stand in E beside the AHB-Lite
 slave (see Floorplan), so the cut at the east edge of C carries about 80 more
-wires, about 300 in all, which is the busiest cut and still fits in about 70%
-of the tracks. Its clock runs are the east half of the trunk, the branch of E
-and the branch of C, which runs east and back, four in all.
+wires, about 300 in all, which is the busiest cut.
+
+The clock runs in the spine (the root net, both halves of the trunk with their
+pair nodes, and the repeated branches to W, to the candidate table's gates, to
+C and to E) are routed on M6 and M7 only, and keep every other wire three
+tracks away on M4 to M7. Each run therefore takes seven M6 tracks. East of
+C five runs pass side by side (the east half of the trunk, its pair node, the
+branch of E and the branch of C twice, since C's branch runs east and back),
+and between 505 and 549 um six, where the east half runs out to its node and
+back to the pair node beside the pair node's own net. On the routed top of
+the release 1.2 candidate run the cut at 500 um carries 78 signal wires on
+M6, 123 on M4 and 129 on M2, and at 518 um the six runs and 76 signal wires
+take 118 of the 185 M6 tracks (64%), while M4 carries 128 of its 247 (52%).
+
+Moving the three registers into C would not empty that cut. The AHB-Lite read
+mux in E reads their next values, and ``LINK_PATH`` also enters the slave's
+write check in the 450 ps that an AHB-Lite write has, so their wires would
+cross the cut the other way and the write data would be added to them.
 
 A repeated wire at the slow corner costs about 60 ps per 100 um on M6 and 73 ps
 on M4, from the kit's layer RC and the drive of an RVT ``BUFx4f``. We use
@@ -1002,12 +1017,23 @@ clock is named ``clk`` in both modes.
 The tree is built as follows:
 
 * ``clk`` enters at the middle of the north edge, above C. The root buffer
-  drives six wires along the middle of the spine on M6, each with a
+  stands midway between the nodes of the trunk's two halves, under the port,
+  and drives six wires along the middle of the spine on M6, each with a
   ``BUFx12f`` repeater every 100 um or less: the two halves of the partition
   trunk and one branch for each group of the top's registers (W, the
   candidate table's clock gates in W, C and E). Every branch wire is as long
   as the one to the farthest region, so C's runs east and back, and every
   branch sees the same wire and cells.
+* These runs, the root net and the pair nodes keep to M6 and M7 and keep
+  other wires three tracks away on M4 to M7 (see Spine). Without the rule
+  their neighbours on the adjacent tracks coupled up to twice their grounded
+  capacitance, more on the east half of the spine than on the west, and the
+  east half of the trunk reached its partitions 31 ps later at SS. With the
+  rule on M6 alone the router moved parts of the runs onto M4, where the
+  rule did not hold. The region ends of the branches and the gate clusters
+  have no rule, because W's crowding then cost setup and hold. The gate
+  branch's last repeated leg, which drops 67 um on M7 into W to the branch
+  buffer, keeps it.
 * Each half of the trunk ends in a binary tree whose nodes stand midway
   between the partition pins below them. Each pair node drives the ``clk``
   pins of two partitions, at the middle of their north edges, and a buffer of
@@ -1027,8 +1053,10 @@ The tree is built as follows:
   registers to the mean arrival at the partitions' registers at SS and at FF.
   They are counted after the tree on placement estimates, and again at global
   route, where the estimates follow the routed layers and the extraction
-  rules. A cell slows by about 2.05 from FF to SS and the wires and trees by
-  about 1.7, so one count leaves a few ps between the corners.
+  rules. The count weighs the worst branch's error as much as the error of
+  the mean, so that the branches stay together. A cell slows by about 2.05
+  from FF to SS and the wires and trees by about 1.7, so one count leaves a
+  few ps between the corners.
 * Hold is repaired at global route, once the count is final. Hold buffers
   whose paths keep the hold margin and 2 ps more without them come out again
   after the repair.
@@ -1039,6 +1067,50 @@ The tree is built as follows:
   its inputs, hold into the macros is checked at the fast corner with the
   rest.
 * In shift mode ``scan_en`` opens every clock gate.
+
+Crosstalk bound
+~~~~~~~~~~~~~~~
+
+Sign-off grounds every coupling capacitor at its own value, so a clock edge
+that a switching neighbour slows down or speeds up is not seen. We bound that
+effect on the clock nets with a second flat timing run of both levels
+(``make check-crosstalk-bound``), in which every coupling capacitor between
+a clock net (``USE CLOCK`` in the level's routed DEF) and a signal net is
+grounded as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Node
+     - Late parasitics
+     - Early parasitics
+   * - clock net
+     - 2 C
+     - 0
+   * - signal net
+     - C
+     - C
+
+Coupling between two clock nets or between two signal nets keeps its value.
+Late arrivals use the late parasitics and early arrivals the early ones, with
+the 5% OCV of sign-off, and setup and hold are checked at SS and FF in both
+modes. The factor of 2 is the Miller bound for a neighbour that switches
+against the clock edge with a similar slew, and 0 the bound for one that
+switches with it. Every signal net counts as a neighbour that switches at
+the edge in the worse direction. No net is taken as static, because even the
+configuration registers change on an AHB-Lite write while traffic runs. The
+top's clocks and those of every copy of the partition are bounded.
+
+The bound leaves out timing windows (a neighbour that cannot switch near the
+edge counts all the same), the slew change beyond what the changed load
+gives, glitches on a quiet clock, crosstalk on data nets, coupling below the
+extractor's threshold, coupling between the top's wires and a partition's,
+which neither level extracts, and neighbours much faster than the clock edge,
+for which the factor can exceed 2. The kit has one set of RC rules, so the SS
+and FF parasitics are one extraction and the corners differ in the cells only.
+A port's budget counts from the clock arrival at a reference register, so an
+input or output path takes the bound on the reference's clock path and on
+its own register's, whose clock paths part at the root.
 
 Timing budgets
 --------------
@@ -1099,15 +1171,17 @@ one hardened block, so each figure is taken at the farthest partition
 * The inputs of the port parsers also carry the distance between the
   levels' clocks. The top's budgets count from its reference register, which
   sign-off times late with the 5% derate, and the partition's from the mean of
-  its own registers, timed early. On the routed top of release 1.1 (build 27
-  of its run record, which its release run repeated exactly) the reference
-  register's late arrival at SS stands 71.1 ps after the early
-  mean of the western partitions' registers and 41.5 ps after the eastern
-  ones'. The trunk's east half reaches its pins about 30 ps after the west,
-  and the rest is the derate on the clock paths that the two levels do not
-  share, with the offset between their nominal means (7.3 ps at SS). The
-  inputs therefore need at most 400 + 40 + 71 = 511 ps, and their budget of
-  530 ps keeps 19 ps. Release 1.0 needed 66 ps here. Before the candidate
+  its own registers, timed early. We measure the distance as the reference
+  register's late arrival at SS less the mean early arrival at each half's
+  partition pins plus the partition model's mean insertion, on sign-off's
+  parasitics. On the routed top of the release 1.2 candidate run it is
+  77.5 ps for the western partitions and 60.0 ps for the eastern ones
+  (73.8 and 38.9 ps on release 1.1's layout). The trunk halves now reach
+  their pins within 18.5 ps of each other there, and the rest is the derate
+  on the clock paths that the two levels do not share, with the offset
+  between their nominal means. The inputs therefore need at most
+  400 + 40 + 78 = 518 ps, and their budget of 530 ps keeps 12 ps. Release 1.0
+  needed 66 ps here. Before the candidate
   table's gated clocks were rebuilt the figure was 90 ps, and ``port_valid``
   into the intake's space count missed by 26.5 ps in flat timing at a budget
   of 440 ps while the partition alone met it by 62 ps.
@@ -1121,7 +1195,7 @@ one hardened block, so each figure is taken at the farthest partition
      - Budget
    * - ``port_valid``, ``port_desc``
      - input
-     - 400 + 40 + 71, and 19 of margin
+     - 400 + 40 + 78, and 12 of margin
      - 530 ps
    * - ``port_ready``, ``port_throttle``
      - output

@@ -294,3 +294,48 @@ is an estimate. Area is cell area without macros.
      -
      -
      - ``top_clock.rst``
+   * - rebuild of release 1.1's sources (``c8ca544``), ``make signoff
+       SIGNOFF_JOBS=12`` on an empty build folder; repeats release 1.1
+     - solstice_voq
+     - GDS, whole sign-off, SIGNOFF PASS
+     - +46.8
+     - 0
+     - +8.4 (FF)
+     - 0
+     - 0
+     - 5,584
+     - ``top_clock_spine.rst``
+   * - spine rule, builds 1 to 4 (spacing on M6, on M4 to M7, layers held,
+       rule in the regions too); development builds from the tree step
+     - solstice_voq
+     - final report; sign-off slack of builds 3 and 4
+     - +27.2, +12.1 (builds 3, 4)
+     - 0
+     - +7.7, +6.4 (FF)
+     -
+     - 0
+     -
+     - ``top_clock_spine.rst``
+   * - spine rule, builds 5 to 7 (hold margin 13 ps, trim on the worst
+       branch, root midway); development builds from the tree step
+     - solstice_voq
+     - final report; sign-off slack
+     - +34.3, +25.8, +35.9
+     - 0
+     - +8.8, +9.6, +10.3 (FF)
+     -
+     - 0
+     -
+     - ``top_clock_spine.rst``
+   * - release 1.2 candidate, ``make signoff SIGNOFF_JOBS=12`` on an empty
+       build folder (``f37be3f``); not released (crosstalk bound open)
+     - solstice_voq
+     - GDS, whole sign-off, SIGNOFF PASS; 23 own checks passed, the
+       crosstalk bound open
+     - +35.9
+     - 0
+     - +10.3 (FF)
+     - 0
+     - 0
+     - 5,492
+     - ``top_clock_spine.rst``
