@@ -34,9 +34,26 @@ hand-off views read back). The release bars (`signoff run signoff/NAME.toml
 --release`) then ran on that build: `SIGNOFF PASS` for `voq_port` (29 passed) and `solstice_voq` (30 passed), nothing open (`runs/top_clock.rst`, Release run). The integration
 tables (`doc/integration_tables.rst`) and the hand-off views come from that
 build. Every figure below names that run. The partition's layout and views
-are identical to release 1.0's. `signoff/pending` is empty. Four of the
-release's own clock targets were missed; `runs/top_clock.rst` lists each
-with its best figure and what limits it.
+are identical to release 1.0's. Four of the release's own clock targets were
+missed; `runs/top_clock.rst` lists each with its best figure and what limits
+it.
+
+**Release 1.2 was not released.** Its candidate keeps other wires three
+tracks from the clock runs in the spine and holds those runs to M6 and M7,
+weighs the worst branch in the clock trim, and adds a crosstalk bound on the
+clock nets (`runs/top_clock_spine.rst`). Its run was one `make signoff
+SIGNOFF_JOBS=12` from an empty build folder on a clean clone of `f37be3f`,
+with the locked limits compared. It gave `SIGNOFF PASS` for `voq_port` (28
+passed) and `solstice_voq` (29 passed), and every own check passed except
+the new crosstalk bound, which stands open in `signoff/pending`
+(hold -25.1 ps at SS and -17.6 ps at FF, setup -24.4 ps at SS, all on
+input ports, against -145.1, -98.4 and -104.4 ps on release 1.1's layout). A release needs that check to pass, so release 1.1 stays
+the release and the integration tables and hand-off views stay its. On the
+candidate the top's setup at SS is +35.9 ps (release 1.1: +46.8), hold at
+FF +10.3 ps in the top and flat (+8.4 and +5.3), port skew 17.3 ps (35.1),
+1,233 hold buffers (2,152), 35,571 placed cells (36,548), and the trunk
+halves reach their partitions 18.5 ps apart at SS on sign-off's extraction
+(35.8).
 
 ## Releases
 
@@ -93,13 +110,23 @@ What is open:
   and 3.7 ps after at FF (target 5, before 17 and 18), and delay cells cannot
   bring both corners within 6.3 ps. Insertion at the port registers stays
   near 500 ps at SS (target 400).
-- The trunk's east half carries about twice the west half's coupling to the
-  configuration wires beside it in the spine, and reaches its partitions about
-  30 ps later. No check times crosstalk on it (design review, changed
-  clocking plan).
-- The build is for a plain `make`: with `make -j`, the layout flow's own
-  steps inherit the job server and run out of order, and one prerequisite of
-  the top's placement (the partition's chain order) has no rule of its own.
+- The crosstalk bound on the clock nets (`make check-crosstalk-bound`)
+  fails on release 1.1 and on the 1.2 candidate (`signoff/pending`). Its
+  worst paths are port paths whose budgets count from a gated reference
+  register, whose leaves carry 31% coupling to signal nets and no spacing
+  rule.
+- Of the targets set for release 1.2 (`runs/top_clock_spine.rst`, Job
+  targets), the hold buffers, hold at FF, port skew, cells, area and power
+  are met. Coupling on five of the eight clock runs stays above 10%, the
+  trunk halves stand 18.5 ps apart and the partitions' registers spread over
+  21.6 ps at SS on sign-off's extraction (8.5 and 10.4 ps on the flow's own),
+  and the top's setup at SS is 10.9 ps below release 1.1's.
+- The clock report and the clock trim read the flow's own extraction, which
+  puts the branches and the trunk halves up to 29 ps apart from where
+  sign-off's puts them (design review, spine clock rule).
+- The gate branch's last leg of about 170 um has no repeater, the leaves are
+  sized against the edge limit at SS rather than at TT, and the flow reads
+  the partitions' insertion at FF at the SS pin slew.
 - The hand-off GDS draws the register files and the route table from their
   LEF abstracts, because the kit has no layout for them.
 
@@ -123,8 +150,8 @@ The runs and their records are in `runs/` (`runs/index.rst` has the table).
 The test command is `make ci`. It runs the sign-off command's lock, design,
 bench, coverage and mutant checks at both levels, the project's own checks on
 their bad inputs, the top's bench again with the design's assertions
-(`make check-bench-assertions`), the partition budgets, the four-state reset
-runs, the partition's flow through placement, the equivalence check of its
+(`make check-bench-assertions`), the partition budgets, the flat timing and
+crosstalk bound on their small cases, the four-state reset runs, the partition's flow through placement, the equivalence check of its
 placed netlist against the RTL, the scan shift through the partition's
 chains, the early sign-off run of each level and the placed-design checks,
 and ends with a line `N passed, N failed`. The sign-off command builds the
@@ -136,10 +163,12 @@ views of both levels in `build/handoff/` (GDS with the macros drawn from their
 abstracts, LEF, Liberty for each corner, netlist, SPEF and each mode's SDC per
 corner). `make signoff` takes both levels to GDS, runs the sign-off command on
 each, recording its figures in `runs/signoff.csv`, and then the project's own
-checks (flat timing, IR sum, scan shift, four-state reset, bench with
-assertions, partition budgets, the top's clock report, and the hand-off views
-read back). Build results go to `build/`, which may be a link to a folder
-elsewhere.
+checks (flat timing, the crosstalk bound on the clock nets, IR sum, scan
+shift, four-state reset, bench with assertions, partition budgets, the top's
+clock, hold-buffer and clock-coupling reports, and the hand-off views read
+back). Build results go to `build/`, which may be a link to a folder
+elsewhere. The build runs with a plain `make`, and `make -j` stops with a
+message, because the layout flow's own steps are ordered for a serial run.
 
 The flow never reads the installed ASAP7 platform. `make kit` runs
 `flow/kit_setup.sh`, which copies `$FLOW_HOME/platforms/asap7` to
