@@ -196,6 +196,9 @@ All own checks passed but the crosstalk bound, which is listed open in
     PASS  drc          3 of 3 items passed, 2419 s
     SIGNOFF PASS solstice_voq: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
+``doc/images/solstice_voq_routed.png`` is drawn from this run's routed top
+(``make image-solstice_voq-routed``).
+
 After
 -----
 

@@ -16,7 +16,8 @@ every port latency as the specification gives it.
 
 The routed partition: route table and map banks in the west column, the eight
 VOQ banks in two columns at the east side. The routed top is in
-`doc/images/solstice_voq_routed.png`: the eight partitions on a south band of
+`doc/images/solstice_voq_routed.png`, drawn from the release 1.2 candidate run,
+whose layout the current sources build: the eight partitions on a south band of
 port buffers, under a spine, with the link intake at the west end, the
 backlog sum and map writes in the middle and the AHB-Lite slave at the east
 end.
