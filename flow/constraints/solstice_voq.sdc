@@ -42,13 +42,31 @@ set_load 10 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
+# CROSSTALK ALLOWANCE ON INPUTS
+# The crosstalk bound (specification, Crosstalk bound) times an input early
+# from a reference register whose clock path keeps none of its coupling, and
+# its capture register late with that coupling doubled, on clock paths that
+# part at the root. On the release 1.2 candidate this cost the inputs 55 to
+# 61 ps of hold and 58 to 62 ps of setup at SS, and 25 to 33 ps of hold at FF,
+# while paths between registers kept most of it by their shared clock path.
+# The layout flow alone (sdc_mode flow, given TOP_INPUT_CROSSTALK_ALLOWANCE by
+# its configuration: hold and setup in ps) repairs the inputs as if they
+# changed that much earlier and arrived that much later. Sign-off, synthesis
+# and the views read the budgets below unchanged.
+# The file is read inside a procedure, so the setting is a global.
+set ::top_input_allowance {0 0}
+if {$sdc_mode eq "flow" && [info exists ::env(TOP_INPUT_CROSSTALK_ALLOWANCE)]} {
+    set ::top_input_allowance $::env(TOP_INPUT_CROSSTALK_ALLOWANCE)
+}
+
 proc port_budget {reference pattern delay} {
     # warns on a pattern that matches nothing
     get_ports $pattern
+    lassign $::top_input_allowance hold_allowance setup_allowance
     set inputs [get_ports -quiet -filter "direction == input" $pattern]
     if {[llength $inputs] > 0} {
-        set_input_delay {*}$reference -max $delay $inputs
-        set_input_delay {*}$reference -min 0 $inputs
+        set_input_delay {*}$reference -max [expr {$delay + $setup_allowance}] $inputs
+        set_input_delay {*}$reference -min [expr {0 - $hold_allowance}] $inputs
     }
     set outputs [get_ports -quiet -filter "direction == output" $pattern]
     if {[llength $outputs] > 0} {
