@@ -81,10 +81,14 @@ def sdc_budgets(path):
         if re.match(r"\}\s*$", line):
             modes = set(MODES)
             continue
-        found = re.match(r"\s*port_budget \$outside (\{[^}]*\}|\S+) (\d+) (\d+)\s*$", line)
+        # A fifth argument names the layout flow's hold allowance, which
+        # sign-off reads as 0.
+        found = re.match(r"\s*port_budget \$outside (\{[^}]*\}|\S+) (\d+) (\d+)(?: \$::\w+)?\s*$", line)
         if found:
             patterns = found.group(1).strip("{}").split()
             budgets.append((patterns, set(modes), int(found.group(2)), int(found.group(3))))
+        elif re.match(r"\s*port_budget\b", line):
+            raise CannotRun(f"{path}: cannot parse '{line.strip()}'")
     if not budgets:
         raise CannotRun(f"no port_budget lines in {path}")
     return budgets
