@@ -43,26 +43,23 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # CROSSTALK ALLOWANCE ON INPUTS
-# The crosstalk bound (specification, Crosstalk bound) times an input early
-# from a reference register whose clock path keeps none of its coupling, and
-# its capture register late with that coupling doubled, on clock paths that
-# part at the root. On the release 1.2 candidate this cost the inputs 55 to
-# 61 ps of hold and 58 to 62 ps of setup at SS, and 25 to 33 ps of hold at FF,
-# while paths between registers kept most of it by their shared clock path.
-# The layout flow alone (sdc_mode flow, given TOP_INPUT_CROSSTALK_ALLOWANCE by
-# its configuration: hold and setup in ps) repairs the inputs as if they
-# changed that much earlier and arrived that much later. Sign-off, synthesis
-# and the views read the budgets below unchanged.
-# The file is read inside a procedure, so the setting is a global.
-set ::top_input_allowance {0 0}
+# The crosstalk bound (specification, Crosstalk bound) costs the inputs about
+# 30 ps of hold at FF and 60 ps of setup at SS, so the layout flow repairs
+# them as if they changed that much earlier and arrived that much later. Only
+# the flow's own mode takes the allowance, and only where its configuration
+# sets TOP_INPUT_CROSSTALK_ALLOWANCE (hold and setup in ps).
+set top_input_allowance {0 0}
 if {$sdc_mode eq "flow" && [info exists ::env(TOP_INPUT_CROSSTALK_ALLOWANCE)]} {
-    set ::top_input_allowance $::env(TOP_INPUT_CROSSTALK_ALLOWANCE)
+    set top_input_allowance $::env(TOP_INPUT_CROSSTALK_ALLOWANCE)
+    if {[llength $top_input_allowance] != 2} {
+        error "TOP_INPUT_CROSSTALK_ALLOWANCE needs a hold and a setup figure: $top_input_allowance"
+    }
 }
 
-proc port_budget {reference pattern delay} {
+proc port_budget {reference pattern delay {input_allowance {0 0}}} {
     # warns on a pattern that matches nothing
     get_ports $pattern
-    lassign $::top_input_allowance hold_allowance setup_allowance
+    lassign $input_allowance hold_allowance setup_allowance
     set inputs [get_ports -quiet -filter "direction == input" $pattern]
     if {[llength $inputs] > 0} {
         set_input_delay {*}$reference -max [expr {$delay + $setup_allowance}] $inputs
@@ -76,16 +73,16 @@ proc port_budget {reference pattern delay} {
 }
 
 # North: port parsers
-port_budget $outside port_* 400
+port_budget $outside port_* 400 $top_input_allowance
 
 # South: crossbar
-port_budget $outside xbar_* 500
+port_budget $outside xbar_* 500 $top_input_allowance
 
 # West: congestion links
-port_budget $outside cong_* 550
+port_budget $outside cong_* 550 $top_input_allowance
 
 # East: AHB-Lite
-port_budget $outside ahb_* 450
+port_budget $outside ahb_* 450 $top_input_allowance
 
 # East: test
 # The tester shifts at 100 MHz and takes half the shift period each way. In func

@@ -51,26 +51,26 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # CROSSTALK ALLOWANCE ON THE TOP'S INPUTS
-# The crosstalk bound (specification, Crosstalk bound) costs the top's inputs
-# 25 to 33 ps of hold at FF. The top pads its inputs by that much, but an
-# input that reaches both a near and a far register here (port_valid into the
-# intake's space count) then loses at the far one's setup what the near one
-# gains. So the layout flow here (sdc_mode flow, given
-# VOQ_PORT_INPUT_HOLD_ALLOWANCE by its configuration, in ps) repairs the near
-# paths from the top's inputs, port_* and xbar_*, as if these changed that
-# much earlier. Sign-off, synthesis and the views read the budgets unchanged.
-# The file is read inside a procedure, so the setting is a global.
-set ::voq_port_hold_allowance 0
-if {$sdc_mode eq "flow" && [info exists ::env(VOQ_PORT_INPUT_HOLD_ALLOWANCE)]} {
-    set ::voq_port_hold_allowance $::env(VOQ_PORT_INPUT_HOLD_ALLOWANCE)
+# The top pads its inputs for the crosstalk bound, but where one reaches a
+# near and a far register here (port_valid into the intake's space count),
+# padding at the top takes from the far one's setup. So the layout flow here
+# repairs port_* and xbar_* with the same allowance, where its configuration
+# sets VOQ_PORT_INPUT_CROSSTALK_ALLOWANCE (hold and setup in ps).
+set voq_port_input_allowance {0 0}
+if {$sdc_mode eq "flow" && [info exists ::env(VOQ_PORT_INPUT_CROSSTALK_ALLOWANCE)]} {
+    set voq_port_input_allowance $::env(VOQ_PORT_INPUT_CROSSTALK_ALLOWANCE)
+    if {[llength $voq_port_input_allowance] != 2} {
+        error "VOQ_PORT_INPUT_CROSSTALK_ALLOWANCE needs a hold and a setup figure: $voq_port_input_allowance"
+    }
 }
 
-proc port_budget {reference pattern input_delay output_delay {hold_allowance 0}} {
+proc port_budget {reference pattern input_delay output_delay {input_allowance {0 0}}} {
     # warns on a pattern that matches nothing
     get_ports $pattern
+    lassign $input_allowance hold_allowance setup_allowance
     set inputs [get_ports -quiet -filter "direction == input" $pattern]
     if {[llength $inputs] > 0} {
-        set_input_delay {*}$reference -max $input_delay $inputs
+        set_input_delay {*}$reference -max [expr {$input_delay + $setup_allowance}] $inputs
         set_input_delay {*}$reference -min [expr {0 - $hold_allowance}] $inputs
     }
     set outputs [get_ports -quiet -filter "direction == output" $pattern]
@@ -87,10 +87,10 @@ proc port_budget {reference pattern input_delay output_delay {hold_allowance 0}}
 # eastern ones', from the derate on the clock paths that the levels do not
 # share and the trunk's east half arriving later. When this was 90 ps,
 # port_valid into the intake's space count missed by 26.5 ps in flat timing.
-port_budget $outside port_* 530 440 $::voq_port_hold_allowance
+port_budget $outside port_* 530 440 $voq_port_input_allowance
 
 # South middle: crossbar
-port_budget $outside xbar_* 530 530 $::voq_port_hold_allowance
+port_budget $outside xbar_* 530 530 $voq_port_input_allowance
 
 # North sides: centre region
 port_budget $outside {bl_* map_* rst_n} 350 290

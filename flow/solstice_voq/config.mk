@@ -27,13 +27,7 @@ export CORNERS        = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TOP_VIEWS)/voq_port_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TOP_VIEWS)/voq_port_fast.lib
 
-# The platform's list bars every cell whose name holds "xp", the hold buffers
-# HB1xp67 to HB4xp67 with them. Here those four stay free: with the crosstalk
-# allowance on the inputs, hold repair took 4,094 buffers of BUFx2 and like
-# sizes, which give 14 to 20 ps each at FF where HB4xp67 gives 35 to 42 ps on
-# 1.4 times the area. The other "xp" cells stay barred by their first letters.
-override export DONT_USE_CELLS = *x1p*_ASAP7* A*xp*_ASAP7* I*xp*_ASAP7* M*xp*_ASAP7* N*xp*_ASAP7* \
-	O*xp*_ASAP7* X*xp*_ASAP7* HA*xp*_ASAP7* ICG* DFFHQx4* DFFL* SDFL*
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFL* SDFL*
 
 # FLOORPLAN
 # A strip of eight partitions over a south band of four rows and under a
@@ -101,9 +95,8 @@ export SETUP_SLACK_MARGIN     = 10
 # margin of 13 ps aims at the 9.9 ps that release 1.0 had.
 export HOLD_SLACK_MARGIN      = 13
 
-# Inputs are repaired with a crosstalk allowance, hold then setup in ps: the
-# crosstalk bound's cost on them at FF (hold) and SS (setup) on the release
-# 1.2 candidate (flow/constraints/solstice_voq.sdc, CROSSTALK ALLOWANCE).
+# The inputs but the test pins are repaired with the crosstalk bound's cost,
+# hold at FF then setup at SS, in ps.
 export TOP_INPUT_CROSSTALK_ALLOWANCE = 30 60
 
 # Hold buffers come out again after global route where 2 ps beyond the

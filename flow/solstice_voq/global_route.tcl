@@ -78,3 +78,11 @@ set_propagated_clock [all_clocks]
 if {[info exists ::env(TOP_REPAIR_SETTINGS)]} {
   source $::env(TOP_REPAIR_SETTINGS)
 }
+
+# HOLD BUFFERS
+# The platform bars every cell named "xp", the hold buffers HB1xp67 to
+# HB4xp67 with them. The repair at global route may use these four, which give
+# two to three times a BUFx2's delay at FF. Freed from the start, they also
+# became port, slew and setup buffers, and port buffers of HB1xp67 escaped the
+# hold on port buffers (port_buffers.tcl).
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7*]

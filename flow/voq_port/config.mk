@@ -71,10 +71,9 @@ export SETUP_SLACK_MARGIN     = 10
 # hold is repaired to 15 ps.
 export HOLD_SLACK_MARGIN      = 15
 
-# The near paths from the top's port_* and xbar_* inputs are repaired with the
-# crosstalk bound's hold cost at FF, in ps (flow/constraints/voq_port.sdc,
-# CROSSTALK ALLOWANCE ON THE TOP'S INPUTS).
-export VOQ_PORT_INPUT_HOLD_ALLOWANCE = 30
+# The paths from the top's port_* and xbar_* inputs are repaired with the
+# crosstalk bound's cost, hold at FF then setup at SS, in ps.
+export VOQ_PORT_INPUT_CROSSTALK_ALLOWANCE = 30 60
 
 # ROUTING
 export PRE_GLOBAL_ROUTE_TCL  = $(VOQ_PORT_FLOW)/global_route.tcl
