@@ -81,9 +81,9 @@ def sdc_budgets(path):
         if re.match(r"\}\s*$", line):
             modes = set(MODES)
             continue
-        # A fifth argument names the layout flow's hold allowance, which
-        # sign-off reads as 0.
-        found = re.match(r"\s*port_budget \$outside (\{[^}]*\}|\S+) (\d+) (\d+)(?: \$::\w+)?\s*$", line)
+        # The layout flow's crosstalk allowance may follow, which sign-off's
+        # modes leave at 0.
+        found = re.match(r"\s*port_budget \$outside (\{[^}]*\}|\S+) (\d+) (\d+)(?: \$voq_port_input_allowance)?\s*$", line)
         if found:
             patterns = found.group(1).strip("{}").split()
             budgets.append((patterns, set(modes), int(found.group(2)), int(found.group(3))))
