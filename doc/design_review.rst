@@ -704,3 +704,130 @@ Each earlier row of this section, on build 7:
   and flat timing has not been run on build 7.
 * row 7: still holds. ``clk_west_gates_repeater3_net`` runs 67.5 um of M7 into
   W (66.6 um), with 2.9% signal coupling (6.8%).
+
+
+Review of the crosstalk allowance
+---------------------------------
+
+The first form of the crosstalk allowance (``22dcabf``: the top's inputs at
+30 ps of hold and 60 ps of setup, the partition's near paths from ``port_*``
+and ``xbar_*`` at 30 ps of hold, the hold buffers freed for the whole top)
+was given with its development build (build 9 of
+``runs/top_crosstalk_allowance.rst``) to a reviewer who had no part in it.
+The reviewer timed single paths again on that build's sign-off databases and
+parasitics with sign-off's mode constraints, reproducing sign-off's own
+figures, and counted cells in its routed DEF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 30 16 16
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - ``xbar_credit[2]`` into ``u_port0``'s credit return misses the bound's
+       setup by 9.2 ps at SS. Three partition hold buffers (110.7 ps at SS)
+       padded it to 46.2 ps of hold at FF (17.1 before), and its setup in the
+       partition alone fell from 264.0 to 195.3 ps, because the partition's
+       flow had a hold allowance and no setup allowance.
+     - high
+     - The partition's inputs take both allowances (30 ps and 60 ps).
+     - ``make check-crosstalk-bound`` (setup SS, ``xbar_credit``)
+     - fixed in ``9808632``: the bound's setup at SS is +17.4 ps on build 11
+   * - HB1xp67 to HB4xp67 were freed for every repair of the top. Of 3,781 in
+       build 9, 1,762 are not hold buffers (576 port buffers, 779 slew and
+       load buffers, 346 setup rebuffers). Port buffers of HB1xp67 escaped the
+       hold on port buffers, which matches ``BUF*`` alone, and the release
+       run's sign-off failed ``electrical`` on ``cong_in_valid[7]`` and
+       ``[10]``, whose buffers the repair removed.
+     - high
+     - Keep the platform's list, and free the four hold buffers only for the
+       repair at global route.
+     - sign-off ``electrical`` (port buffers); ``make report-hold-buffers``
+     - fixed in ``9808632``: ``electrical`` passes on build 11, whose repair
+       placed 10 of these cells
+   * - ``cong_up_ready`` into the upstream forwarder: the record's reason
+       (the near path cannot be padded without the far one) is not
+       supported. The private leg into ``cong_up_msg[7]`` has +109.8 ps of
+       setup at SS and no buffer; the repair put its two hold buffers at the
+       port, shared by all seven loads, and the stacked targets (30 + 13 ps
+       of hold, 60 + 10 ps of setup) then left no room.
+     - medium
+     - Pad the private leg, or lower the stacked targets.
+     - ``make check-crosstalk-bound`` (hold FF, ``cong_up_ready``)
+     - open; on build 11 the ten worst ends are ``cong_in_valid`` into the
+       link intake and one path between registers
+   * - ``cong_in_valid`` into the link intake misses by 0.2 to 3.9 ps, at SS
+       too (-3.3 ps on ``fill[14][1]``). Some private legs had room to pad,
+       so the flow's estimate against sign-off's extraction and the hold
+       recovery's 2 ps are as likely a cause as the topology.
+     - medium
+     - Compare the flow's last view of these ends with sign-off's.
+     - ``make check-crosstalk-bound``
+     - open
+   * - The bound check lists 10 paths a group, so counts of failing ends
+       cannot come from it, and the record's table mixes ends with inputs.
+     - medium
+     - Say how the counts were made; a count of failing ends in the check's
+       own results.
+     - record
+     - the record now names its own timing sessions; the check's count is
+       open
+   * - The record named a release run that it did not give, had no
+       before-and-after table, and left out that sign-off setup fell on both
+       levels (top +35.9 to +24.2 ps, partition +45.6 to +31.2 ps).
+     - medium
+     - Add them.
+     - record
+     - fixed
+   * - The constraints' comment "read inside a procedure" is wrong: the
+       file is read at global level. A setting with one figure left the setup
+       allowance empty.
+     - low
+     - Reword; stop on a setting without two figures.
+     - reading the constraints with a bad setting
+     - fixed in ``9808632``
+   * - Synthesis and the view sessions read the base constraints in the
+       flow's mode and keep the allowance at 0 only because their
+       environment lacks the setting.
+     - low
+     - Have the flow opt in explicitly.
+     - none
+     - open
+   * - The partition budget check accepts any global as the fifth argument
+       and does not check that sign-off's minimum stays 0.
+     - low
+     - Accept only the partition's allowance; check the minimum in
+       ``func`` mode.
+     - ``make check-bad-inputs``
+     - partly: only the partition's own allowance is accepted
+       (``47017f4``)
+   * - The allowance covers inputs that never missed the bound (116 hold
+       buffers on ``ahb_hwdata``, 36 on ``ahb_haddr``, 9 on ``scan_en``) and
+       gives the test pins' token budget 60 ps more, which the flow cannot
+       meet on ``scan_in[5]`` (756 um from the east edge to the head of
+       chain 5, 29 repeaters).
+     - low
+     - Apply it by group; stitch the test chains' heads near the east edge.
+     - ``make report-hold-buffers``; the bound at SS in ``func`` mode
+     - test pins left out in ``9808632``, and the bound's setup passes on
+       build 11; chain heads open
+   * - Figures in the record and the specification: the hold buffers' area
+       is 0.8 to 1.4 times a BUFx2's, and build 8's counts are two to five
+       buffers an input.
+     - low
+     - Correct them.
+     - none
+     - fixed
+
+The reviewer confirmed that sign-off's mode constraints and the hand-off mode
+constraints carry no allowance (minimum 0, the budgets of Timing budgets),
+that the layout flow gets -30 ps and +60 ps on the top's inputs and -30 ps on
+the partition's ``port_*`` and ``xbar_*``, and that the partition's padding
+did what the specification says for ``port_valid``: in the partition alone,
+hold into ``space[3]`` at FF rose from 16.7 to 56.7 ps, while the far
+register ``space[9]`` lost 8.7 ps of setup (53.8 to 45.1 ps). Not checked:
+build 8, whose results were not kept, and whether Liberty models written by
+the view sessions depend on input delays.

@@ -1112,6 +1112,56 @@ A port's budget counts from the clock arrival at a reference register, so an
 input or output path takes the bound on the reference's clock path and on
 its own register's, whose clock paths part at the root.
 
+Crosstalk allowance
+~~~~~~~~~~~~~~~~~~~
+
+Sign-off's timing has no crosstalk, so the layout flow repairs the paths that
+the bound costs most with an allowance. On the release 1.2 candidate layout
+the bound cost the inputs 55 to 61 ps of hold and 58 to 62 ps of setup at SS,
+and 25 to 33 ps of hold at FF (about half of SS's, as the clock paths are).
+Paths between registers kept most of it through their shared clock path, and
+outputs passed the bound as they stood.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level and ports
+     - Hold allowance
+     - Setup allowance
+     - Setting
+   * - top, ``port_*``, ``xbar_*``, ``cong_*`` and ``ahb_*`` inputs
+     - 30 ps
+     - 60 ps
+     - ``TOP_INPUT_CROSSTALK_ALLOWANCE``
+   * - partition, ``port_*`` and ``xbar_*`` inputs
+     - 30 ps
+     - 60 ps
+     - ``VOQ_PORT_INPUT_CROSSTALK_ALLOWANCE``
+
+An input with an allowance is repaired as if it changed that much earlier and
+arrived that much later. The constraints take the allowance only in the
+flow's own mode and only where the flow's configuration sets it, so sign-off's
+modes read the budgets of Timing budgets and Partition budgets unchanged.
+Synthesis and the view sessions also read the flow's mode, and get no
+allowance because their environment lacks the setting. The hold allowance is
+FF's cost, since the hold repair is governed there, and the buffers that it
+takes give SS about twice as much. The partition repairs its own paths from
+the top's inputs, so an input that reaches a near and a far register
+(``port_valid`` into the intake's space count) is padded on the near path
+alone. The test pins take no allowance: they are quiet in ``func`` mode, and
+in ``shift`` mode their budget is half of the 100 MHz period.
+
+The repair at global route may use the hold buffers HB1xp67 to HB4xp67,
+which the platform's list of barred cells excludes with every other cell
+named ``xp``. They give two to three times a BUFx2's delay at FF for 0.8 to
+1.4 times its area. Earlier stages keep the platform's list, because freed
+from the start they became port, slew and setup buffers as well.
+
+The allowance does not reach every input. The flow's hold repair leaves some
+``cong_in_valid`` paths into the link intake short of its own target, and
+one path between the candidate table's registers stays short at FF
+(``runs/top_crosstalk_allowance.rst``).
+
 Timing budgets
 --------------
 

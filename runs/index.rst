@@ -339,3 +339,60 @@ is an estimate. Area is cell area without macros.
      - 0
      - 5,492
      - ``top_clock_spine.rst``
+   * - crosstalk allowance, builds 8 and 9 (top inputs 30/60 ps; then the
+       partition's near paths and the hold buffers freed); development
+       builds from synthesis
+     - solstice_voq
+     - sign-off slack; crosstalk bound
+     - +49.7, +24.2
+     - 0
+     - -5.9, +11.7 (FF)
+     -
+     -
+     -
+     - ``top_crosstalk_allowance.rst``
+   * - crosstalk allowance, build 10 (test pins left out)
+     - solstice_voq
+     - global route, stopped
+     -
+     -
+     -
+     - 1,095 tracks
+     -
+     -
+     - ``top_crosstalk_allowance.rst``
+   * - first form of the allowance, ``make signoff SIGNOFF_JOBS=12`` on an
+       empty build folder (``24a2419``); stopped after ``electrical`` failed
+       on two port buffers
+     - solstice_voq
+     - GDS, sign-off to ``ir``; ``electrical`` failed
+     - +24.2
+     - 0
+     - +11.7 (FF)
+     -
+     -
+     -
+     - ``top_crosstalk_allowance.rst``
+   * - second release 1.2 candidate, ``make signoff SIGNOFF_JOBS=12`` on an
+       empty build folder (``47017f4``, build 11); not released (crosstalk
+       bound open)
+     - solstice_voq
+     - GDS, whole sign-off, SIGNOFF PASS; 23 own checks passed, the
+       crosstalk bound open
+     - +51.5
+     - 0
+     - +10.9 (FF)
+     - 0
+     - 0
+     - 5,628
+     - ``top_crosstalk_allowance.rst``
+   * - second release 1.2 candidate (``47017f4``)
+     - voq_port
+     - GDS, whole sign-off, SIGNOFF PASS
+     - +59.0
+     - 0
+     - +10.7 (FF)
+     - 0
+     - 0
+     - 2,385
+     - ``top_crosstalk_allowance.rst``

@@ -16,8 +16,8 @@ every port latency as the specification gives it.
 
 The routed partition: route table and map banks in the west column, the eight
 VOQ banks in two columns at the east side. The routed top is in
-`doc/images/solstice_voq_routed.png`, drawn from the release 1.2 candidate run,
-whose layout the current sources build: the eight partitions on a south band of
+`doc/images/solstice_voq_routed.png`, drawn from the second release 1.2
+candidate, whose layout the current sources build: the eight partitions on a south band of
 port buffers, under a spine, with the link intake at the west end, the
 backlog sum and map writes in the middle and the AHB-Lite slave at the east
 end.
@@ -39,22 +39,27 @@ are identical to release 1.0's. Four of the release's own clock targets were
 missed; `runs/top_clock.rst` lists each with its best figure and what limits
 it.
 
-**Release 1.2 was not released.** Its candidate keeps other wires three
-tracks from the clock runs in the spine and holds those runs to M6 and M7,
-weighs the worst branch in the clock trim, and adds a crosstalk bound on the
-clock nets (`runs/top_clock_spine.rst`). Its run was one `make signoff
-SIGNOFF_JOBS=12` from an empty build folder on a clean clone of `f37be3f`,
+**Release 1.2 was not released.** Its first candidate (`f37be3f`) kept
+other wires three tracks from the clock runs in the spine, held those runs to
+M6 and M7, weighed the worst branch in the clock trim, and added a crosstalk
+bound on the clock nets (`runs/top_clock_spine.rst`). The second candidate
+adds a crosstalk allowance to the layout flow, which repairs the top's and
+the partition's inputs for the bound's cost (specification, Crosstalk
+allowance; `runs/top_crosstalk_allowance.rst`). Its run was one `make signoff
+SIGNOFF_JOBS=12` from an empty build folder on a clean clone of `47017f4`,
 with the locked limits compared. It gave `SIGNOFF PASS` for `voq_port` (28
-passed) and `solstice_voq` (29 passed), and every own check passed except
-the new crosstalk bound, which stands open in `signoff/pending`
-(hold -25.1 ps at SS and -17.6 ps at FF, setup -24.4 ps at SS, all on
-input ports, against -145.1, -98.4 and -104.4 ps on release 1.1's layout). A release needs that check to pass, so release 1.1 stays
-the release and the integration tables and hand-off views stay its. On the
-candidate the top's setup at SS is +35.9 ps (release 1.1: +46.8), hold at
-FF +10.3 ps in the top and flat (+8.4 and +5.3), port skew 17.3 ps (35.1),
-1,233 hold buffers (2,152), 35,571 placed cells (36,548), and the trunk
-halves reach their partitions 18.5 ps apart at SS on sign-off's extraction
-(35.8).
+passed) and `solstice_voq` (29 passed), and every own check passed except the
+crosstalk bound, which stands open in `signoff/pending`. The bound now passes
+setup at both corners and every path between the levels, and misses hold on
+`cong_in_valid` inputs into the link intake (-23.5 ps at SS and -12.4 ps at FF,
+against -25.1 and -17.6 ps on the first candidate). A release
+needs that check to pass, so release 1.1 stays the release, and the
+integration tables and hand-off views stay its. On the second candidate the
+top's setup at SS is +51.5 ps (release 1.1: +46.8), hold at FF +10.9 ps in
+the top and flat (+8.4 and +5.3), port skew 16.8 ps (35.1), 2,427 hold
+buffers (2,152) and 36,524 placed cells (36,548). The top's cell area
+(5,628.4 against 5,584.2 um²) and power (243.5 against 243.1 mW) are a little
+above release 1.1's.
 
 ## Releases
 
@@ -112,16 +117,20 @@ What is open:
   bring both corners within 6.3 ps. Insertion at the port registers stays
   near 500 ps at SS (target 400).
 - The crosstalk bound on the clock nets (`make check-crosstalk-bound`)
-  fails on release 1.1 and on the 1.2 candidate (`signoff/pending`). Its
-  worst paths are port paths whose budgets count from a gated reference
-  register, whose leaves carry 31% coupling to signal nets and no spacing
-  rule.
-- Of the targets set for release 1.2 (`runs/top_clock_spine.rst`, Job
-  targets), the hold buffers, hold at FF, port skew, cells, area and power
-  are met. Coupling on five of the eight clock runs stays above 10%, the
-  trunk halves stand 18.5 ps apart and the partitions' registers spread over
-  21.6 ps at SS on sign-off's extraction (8.5 and 10.4 ps on the flow's own),
-  and the top's setup at SS is 10.9 ps below release 1.1's.
+  fails on release 1.1 and on both 1.2 candidates (`signoff/pending`). On the
+  second it misses hold only, on `cong_in_valid` inputs into the link
+  intake, which the flow's hold repair leaves short of its own target, and on
+  one path between the candidate table's registers at FF.
+- Of the targets set for release 1.2 (`runs/top_crosstalk_allowance.rst`,
+  Job targets), the hold at FF in the top and flat, port skew, top setup and
+  placed cells are met. The crosstalk bound's hold, the 2,000 hold buffers
+  and coupling of at most 10% on every clock run are missed, and the top's
+  cell area and power stand 0.8% and 0.2% above release 1.1's.
+- The crosstalk allowance's own review left three low findings open: the
+  synthesis and view sessions keep it at 0 only because their environment
+  lacks the setting, the partition budget check does not prove that
+  sign-off's minimum stays 0, and the test chains' heads stand far from the
+  east-edge test pins (design review, crosstalk allowance).
 - The clock report and the clock trim read the flow's own extraction, which
   puts the branches and the trunk halves up to 29 ps apart from where
   sign-off's puts them (design review, spine clock rule).
