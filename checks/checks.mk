@@ -104,6 +104,10 @@ check-bad-inputs:
 		$(PARTITION_BUDGETS) --config $(BAD_CASES)/checks_missing/voq_port.toml
 	checks/expect_failure.sh "cannot parse" "port_* 530 440 30" -- \
 		$(PARTITION_BUDGETS) --sdc $(BAD_CASES)/checks_partition_budgets/unparsed.sdc --config signoff/voq_port.toml
+	checks/expect_failure.sh "set outside the flow's mode" -- \
+		$(PARTITION_BUDGETS) --sdc $(BAD_CASES)/checks_partition_budgets/unguarded.sdc --config signoff/voq_port.toml
+	checks/expect_failure.sh "used before it is set to {0 0}" -- \
+		$(PARTITION_BUDGETS) --sdc $(BAD_CASES)/checks_partition_budgets/unset.sdc --config signoff/voq_port.toml
 	checks/expect_failure.sh "run 'root' couples 31.2% of 3.2 fF to signal nets, above 10%" -- \
 		$(CHECK_PYTHON) checks/clock_coupling.py --spef $(BAD_CASES)/checks_clock_coupling/level.spef \
 		--def $(BAD_CASES)/checks_clock_coupling/level.def --run 'root=clk$$' --run 'leaves=clk_leaf' --check --limit 10

@@ -70,7 +70,19 @@ def spec_rows(path):
 def sdc_budgets(path):
     budgets = []
     modes = set(MODES)
+    flow_only = False
+    allowance_zero = False
     for line in read(path).splitlines():
+        # The allowance starts at 0 and may change only in the flow's mode,
+        # so that sign-off's minimums stay 0.
+        if re.match(r'if \{\$sdc_mode eq "flow"', line):
+            flow_only = True
+        setting = re.match(r"\s*set voq_port_input_allowance (.*)$", line)
+        if setting:
+            if setting.group(1).strip() == "{0 0}" and not flow_only:
+                allowance_zero = True
+            elif not flow_only:
+                raise CannotRun(f"{path}: the crosstalk allowance is set outside the flow's mode: '{line.strip()}'")
         branch = re.match(r'\s*if \{\$sdc_mode eq "(\w+)"\} \{\s*$', line)
         if branch:
             modes = {branch.group(1)}
@@ -80,11 +92,14 @@ def sdc_budgets(path):
             continue
         if re.match(r"\}\s*$", line):
             modes = set(MODES)
+            flow_only = False
             continue
         # The layout flow's crosstalk allowance may follow, which sign-off's
         # modes leave at 0.
         found = re.match(r"\s*port_budget \$outside (\{[^}]*\}|\S+) (\d+) (\d+)(?: \$voq_port_input_allowance)?\s*$", line)
         if found:
+            if line.rstrip().endswith("$voq_port_input_allowance") and not allowance_zero:
+                raise CannotRun(f"{path}: the crosstalk allowance is used before it is set to {{0 0}}")
             patterns = found.group(1).strip("{}").split()
             budgets.append((patterns, set(modes), int(found.group(2)), int(found.group(3))))
         elif re.match(r"\s*port_budget\b", line):

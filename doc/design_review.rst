@@ -802,8 +802,8 @@ figures, and counted cells in its routed DEF.
      - Accept only the partition's allowance; check the minimum in
        ``func`` mode.
      - ``make check-bad-inputs``
-     - partly: only the partition's own allowance is accepted
-       (``47017f4``)
+     - fixed: only the partition's own allowance is accepted, it must start
+       at 0 and change only in the flow's mode, with two bad inputs
    * - The allowance covers inputs that never missed the bound (116 hold
        buffers on ``ahb_hwdata``, 36 on ``ahb_haddr``, 9 on ``scan_en``) and
        gives the test pins' token budget 60 ps more, which the flow cannot

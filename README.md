@@ -126,10 +126,9 @@ What is open:
   placed cells are met. The crosstalk bound's hold, the 2,000 hold buffers
   and coupling of at most 10% on every clock run are missed, and the top's
   cell area and power stand 0.8% and 0.2% above release 1.1's.
-- The crosstalk allowance's own review left three low findings open: the
+- The crosstalk allowance's own review left two low findings open: the
   synthesis and view sessions keep it at 0 only because their environment
-  lacks the setting, the partition budget check does not prove that
-  sign-off's minimum stays 0, and the test chains' heads stand far from the
+  lacks the setting, and the test chains' heads stand far from the
   east-edge test pins (design review, crosstalk allowance).
 - The clock report and the clock trim read the flow's own extraction, which
   puts the branches and the trunk halves up to 29 ps apart from where
