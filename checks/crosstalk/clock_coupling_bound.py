@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import fnmatch
 import re
 import sys
 
@@ -45,13 +46,20 @@ def value_text(value):
 
 
 # DEF
+CONNECTION = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
+
+
 def read_def(path):
-    """The DEF's design, divider and its nets as {name: [clock, wired]}."""
+    """The DEF's design, divider, its nets as {name: [clock, wired]}, each component's master and each
+    component's pins as {component: {pin: net}}."""
     design = None
     divider = "/"
     nets = {}
+    masters = {}
+    pins = {}
     name = None
-    in_nets = False
+    connecting = False
+    section = None
     finished = False
     try:
         source = open(path, errors="replace")
@@ -60,14 +68,29 @@ def read_def(path):
     with source:
         for number_, line in enumerate(source, 1):
             text = line.strip()
-            if not in_nets:
+            if section is None:
                 if text.startswith("DESIGN "):
                     design = text.split()[1]
                 elif text.startswith("DIVIDERCHAR "):
                     divider = text.split()[1].strip('"')
+                elif re.match(r"^COMPONENTS\s+\d+\s*;", text):
+                    section = "COMPONENTS"
                 elif re.match(r"^NETS\s+\d+\s*;", text):
-                    in_nets = True
+                    section = "NETS"
                 continue
+
+            # COMPONENTS
+            if section == "COMPONENTS":
+                if text.startswith("END COMPONENTS"):
+                    section = None
+                elif text.startswith("- "):
+                    fields = text.split()
+                    if len(fields) < 3:
+                        raise CannotRun(f"{path}:{number_}: cannot parse {text[:60]!r}")
+                    masters[plain(fields[1])] = fields[2]
+                continue
+
+            # NETS
             if text.startswith("END NETS"):
                 finished = True
                 break
@@ -78,6 +101,15 @@ def read_def(path):
                     raise CannotRun(f"{path}:{number_}: expected a net, found {text[:60]!r}")
                 name = plain(text.split()[1])
                 nets[name] = [False, False]
+                connecting = True
+                text = text.split(None, 2)[2] if len(text.split(None, 2)) > 2 else ""
+            if connecting:
+                plus = re.search(r"(^|\s)\+", text)
+                for component, pin in CONNECTION.findall(text[:plus.start()] if plus else text):
+                    if component != "PIN":
+                        pins.setdefault(plain(component), {})[pin] = name
+                if plus:
+                    connecting = False
             if re.search(r"\+\s*USE\s+CLOCK\b", text):
                 nets[name][0] = True
             if re.search(r"\+\s*(ROUTED|FIXED|COVER)\b", text):
@@ -88,7 +120,36 @@ def read_def(path):
         raise CannotRun(f"{path}: no DESIGN line")
     if not finished:
         raise CannotRun(f"{path}: no complete NETS section")
-    return design, divider, nets
+    return design, divider, nets, masters, pins
+
+
+def clock_network(nets, masters, pins, through):
+    """The clock nets: those marked USE CLOCK, and those that a cell of a rule in 'through' drives from its
+    input on a clock net. Returns the names and the number found through cells."""
+    clocks = {name for name, (clock, wired) in nets.items() if clock}
+    if not through:
+        return sorted(clocks), 0
+    loads = {}
+    for component, component_pins in pins.items():
+        for pin, net in component_pins.items():
+            loads.setdefault(net, []).append((component, pin))
+    waiting = sorted(clocks)
+    traced = 0
+    while waiting:
+        net = waiting.pop()
+        for component, pin in loads.get(net, []):
+            master = masters.get(component)
+            if master is None:
+                raise CannotRun(f"component {component} on net {net} is not in the DEF's COMPONENTS")
+            for pattern, input_pin, output_pin in through:
+                if pin != input_pin or not fnmatch.fnmatchcase(master, pattern):
+                    continue
+                driven = pins[component].get(output_pin)
+                if driven is not None and driven not in clocks:
+                    clocks.add(driven)
+                    waiting.append(driven)
+                    traced += 1
+    return sorted(clocks), traced
 
 
 # SPEF
@@ -321,13 +382,22 @@ def main():
     parser.add_argument("--def", dest="layout", required=True, help="the routed DEF that marks the clock nets")
     parser.add_argument("--late", required=True, help="the SPEF to write for late arrival")
     parser.add_argument("--early", required=True, help="the SPEF to write for early arrival")
+    parser.add_argument("--through", action="append", default=[], metavar="MASTER:INPUT:OUTPUT",
+                        help="cells (a glob of their masters) that carry the clock from an input pin to an "
+                             "output pin; the net that they drive from a clock net is a clock net too")
     arguments = parser.parse_args()
+    through = []
+    for rule in arguments.through:
+        fields = rule.split(":")
+        if len(fields) != 3 or not all(fields):
+            raise CannotRun(f"cannot parse --through {rule!r}: MASTER:INPUT:OUTPUT")
+        through.append(tuple(fields))
 
     # INPUTS
-    design, divider, layout_nets = read_def(arguments.layout)
-    clock_names = sorted(name for name, (clock, wired) in layout_nets.items() if clock)
-    if not clock_names:
+    design, divider, layout_nets, masters, pins = read_def(arguments.layout)
+    if not any(clock for clock, wired in layout_nets.values()):
         raise CannotRun(f"{arguments.layout}: no net has USE CLOCK")
+    clock_names, traced = clock_network(layout_nets, masters, pins, through)
     spef = Spef(arguments.spef)
     if spef.design != design:
         raise CannotRun(f"{arguments.spef} is of {spef.design}, {arguments.layout} of {design}")
@@ -358,9 +428,10 @@ def main():
               + ", ".join(unwired[:8]) + (" ..." if len(unwired) > 8 else ""))
     if single:
         print(f"{arguments.spef}: {single} of the clock coupling capacitors are listed in one net only")
-    print(f"{arguments.late}: {len(clocks)} clock nets, {changed} coupling capacitors to signal nets grounded, "
+    nets_text = f"{len(clocks)} clock nets ({traced} driven through buffers or clock gates)"
+    print(f"{arguments.late}: {nets_text}, {changed} coupling capacitors to signal nets grounded, "
           f"{femto:.3f} fF doubled on the clock nodes")
-    print(f"{arguments.early}: {len(clocks)} clock nets, {changed} coupling capacitors to signal nets grounded, "
+    print(f"{arguments.early}: {nets_text}, {changed} coupling capacitors to signal nets grounded, "
           f"{femto:.3f} fF removed from the clock nodes")
 
 

@@ -6,9 +6,14 @@ CROSSTALK_CHECKS  = $(BUILD)/checks/crosstalk
 CROSSTALK_CASE    = $(FLAT_CASES)/checks_crosstalk_bound
 CLOCK_COUPLING    = $(CHECK_PYTHON) checks/crosstalk/clock_coupling_bound.py
 
+# The clock network runs on through buffers, inverters, delay cells and clock
+# gates. The top's candidate table gates are built by the flow's own script,
+# which leaves their output nets marked as signal nets in the DEF.
+CLOCK_THROUGH := --through 'BUF*:A:Y' --through 'INV*:A:Y' --through 'HB*:A:Y' --through 'ICG*:CLK:GCLK'
+
 # Arguments: SPEF, DEF, path of the output without its suffix.
 define bound_parasitics
-	$(CLOCK_COUPLING) --spef $(1) --def $(2) --late $(3)_late.spef --early $(3)_early.spef
+	$(CLOCK_COUPLING) --spef $(1) --def $(2) $(CLOCK_THROUGH) --late $(3)_late.spef --early $(3)_early.spef
 
 endef
 
@@ -63,3 +68,6 @@ check-crosstalk-bad-inputs:
 	checks/expect_failure.sh "no net has USE CLOCK" -- \
 		$(CLOCK_COUPLING) --spef $(TINY_CASE)/tiny_port.spef --def $(CROSSTALK_CASE)/no_clock.def \
 		--late $(TINY_BOUND)/no_clock_late.spef --early $(TINY_BOUND)/no_clock_early.spef
+	checks/expect_failure.sh "clock net clk_gated has wires" -- \
+		$(CLOCK_COUPLING) --spef $(CROSSTALK_CASE)/tiny_top.spef --def $(CROSSTALK_CASE)/gated_clock.def \
+		$(CLOCK_THROUGH) --late $(TINY_BOUND)/gated_late.spef --early $(TINY_BOUND)/gated_early.spef

@@ -5,6 +5,15 @@ DESIGN tiny_port ;
 UNITS DISTANCE MICRONS 1000 ;
 DIEAREA ( 0 0 ) ( 5000 5000 ) ;
 
+COMPONENTS 6 ;
+    - u_in BUFx2_ASAP7_75t_R + PLACED ( 500 500 ) N ;
+    - u_reg DFFHQNx1_ASAP7_75t_R + PLACED ( 1500 500 ) N ;
+    - u_inv1 INVx1_ASAP7_75t_R + PLACED ( 2500 500 ) N ;
+    - u_inv2 INVx1_ASAP7_75t_R + PLACED ( 3000 500 ) N ;
+    - u_inv3 INVx1_ASAP7_75t_R + PLACED ( 3500 500 ) N ;
+    - u_out BUFx2_ASAP7_75t_R + PLACED ( 4200 500 ) N ;
+END COMPONENTS
+
 NETS 8 ;
     - clk ( PIN clk ) ( u_reg CLK ) + USE CLOCK
       + ROUTED M2 ( 100 100 ) ( 4900 * ) ;

@@ -5,6 +5,14 @@ DESIGN tiny_top ;
 UNITS DISTANCE MICRONS 1000 ;
 DIEAREA ( 0 0 ) ( 20000 20000 ) ;
 
+COMPONENTS 5 ;
+    - reg_a DFFHQNx1_ASAP7_75t_R + PLACED ( 1000 2000 ) N ;
+    - u_port0 tiny_port + PLACED ( 2000 2000 ) N ;
+    - u_link INVx1_ASAP7_75t_R + PLACED ( 9000 2000 ) N ;
+    - u_port1 tiny_port + PLACED ( 10000 2000 ) N ;
+    - reg_z DFFHQNx1_ASAP7_75t_R + PLACED ( 17000 2000 ) N ;
+END COMPONENTS
+
 NETS 7 ;
     - clk ( PIN clk ) ( reg_a CLK ) ( reg_z CLK ) ( u_port0 clk ) ( u_port1 clk ) + USE CLOCK
       + ROUTED M4 ( 1000 1000 ) ( 19000 * ) ;
