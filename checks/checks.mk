@@ -167,7 +167,8 @@ SIGNOFF_STEPS := signoff-voq_port signoff-solstice_voq \
                  check-scan-shift-voq_port check-scan-shift-solstice_voq \
                  check-reset-xstate-voq_port check-reset-xstate-solstice_voq check-reset-xstate-voq_port-netlist \
                  check-flat-timing check-crosstalk-bound check-ir-sum check-bench-assertions check-partition-budgets \
-                 report-clock-groups report-hold-buffers report-clock-coupling handoff check-handoff
+                 report-clock-groups report-clock-groups-signoff report-hold-buffers report-clock-coupling \
+                 handoff check-handoff
 
 .PHONY: signoff
 signoff:

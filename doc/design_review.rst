@@ -831,3 +831,92 @@ hold into ``space[3]`` at FF rose from 16.7 to 56.7 ps, while the far
 register ``space[9]`` lost 8.7 ps of setup (53.8 to 45.1 ps). Not checked:
 build 8, whose results were not kept, and whether Liberty models written by
 the view sessions depend on input delays.
+
+Review of the hold ECO
+----------------------
+
+The hold ECO's first form (specification, Hold ECO) was given with its
+development build (build 12 of ``runs/top_crosstalk_allowance.rst``) to a
+reviewer who had no part in it. The reviewer timed the padded layout again in
+sessions of one corner and of both, with the ECO's libraries, constraints and
+parasitics, and rebuilt the bound's parasitics with one change for the first
+finding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 30 16 16
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - The candidate table's 256 gate outputs (``u_icg/GCLK`` into the gate
+       leaves) are marked ``USE SIGNAL`` in the top's DEF, so the bound left
+       490 fF of their coupling to signal nets unbounded and bounded 140 fF
+       between them and other clock nets as if they were signal nets. With
+       them bounded, build 12 had 70 of the top's ends below the ECO's 5 ps
+       at FF and ten below 0 (``g_group[48].row[10]`` into
+       ``g_group[57].row[10]/SI``, -6.5 ps), where the ECO reported none.
+     - high
+     - Trace the clock network through buffers, inverters, delay cells and
+       clock gates in the bound, and keep clock pins out of the ECO.
+     - ``make check-crosstalk-bad-inputs`` (``gated_clock.def``), ``make
+       check-crosstalk-bound``
+     - fixed in ``e599f87`` and the ECO's commit; BOUND_RESULT
+   * - With both corners in one session, the fast corner drops the fast
+       library's extra XOR2xp5 and XNOR2xp5 arcs (``STA-1122``), and one hold
+       path through ``u_age_sweep._17328_`` read 108.6 ps at FF against 101.7
+       ps with the fast corner alone.
+     - medium
+     - Time each corner in a session of its own.
+     - the ECO's reports of the padded layout, one corner a session
+     - the padded layout is timed one corner a session; the edits still need
+       both corners in one session
+   * - The port budgets' reference register differs between a session of
+       both corners and one of a single corner, which moves port paths by up
+       to 0.6 ps (``head[12][4]`` 0.46 ps optimistic at SS).
+     - low
+     - As above, or state the tolerance.
+     - the ECO's reports of the padded layout, one corner a session
+     - the padded layout is timed one corner a session
+   * - The SS hold need was compared with the cell's late SS delay (34.7 ps
+       for BUFx2, 57.6 ps for HB2xp67), while hold gains the early delay (26
+       to 33 and 43 to 52 ps), so some ends counted as covered were not.
+     - medium
+     - Measure the early SS delay and compare the need with it.
+     - the ECO's report (delays measured on the first pin)
+     - fixed
+   * - The first end was padded at the pin with the most setup room, not the
+       pin nearest the path's start that the specification gives.
+     - low
+     - Measure the cells on a cell that is then taken out again.
+     - the ECO's report
+     - fixed
+   * - The rule of the pin nearest the start padded ``load_slew18042/A`` for
+       an end on a scan input, adding 42.8 ps to five functional paths of the
+       link intake, though a pin on the scan path alone had 618 ps of room.
+     - low
+     - Prefer pins whose paths the end owns.
+     - none
+     - open: setup room is respected, and the cost is setup slack only
+   * - The comments at the head of the ECO and extraction scripts summarized
+       them and referred to the specification.
+     - low
+     - Short section labels.
+     - none
+     - fixed
+   * - The ECO's stamp does not cover the Liberty lists in the Makefile or the
+       sign-off command's ``sdc.tcl``, and a route stage that reproduces the
+       same ``5_3_fillcell.def`` leaves ``5_route.odb`` unpadded until the
+       final stage copies the padded database over it.
+     - low
+     - none
+     - none
+     - open: the libraries' contents enter through the kit's stamp, and the
+       final stage always copies the padded database first
+
+The reviewer found the ECO's extraction equal to sign-off's for all 39,246
+nets of the padded layout, every padded pin with at least 22.6 ps of setup
+after routing, fixed cells, tap cells and every other cell unchanged, every
+net of a new cell routed, and no end of ``shift`` mode below 5 ps.

@@ -1075,8 +1075,11 @@ Sign-off grounds every coupling capacitor at its own value, so a clock edge
 that a switching neighbour slows down or speeds up is not seen. We bound that
 effect on the clock nets with a second flat timing run of both levels
 (``make check-crosstalk-bound``), in which every coupling capacitor between
-a clock net (``USE CLOCK`` in the level's routed DEF) and a signal net is
-grounded as follows:
+a clock net and a signal net is grounded as follows. The clock nets are those
+marked ``USE CLOCK`` in the level's routed DEF and every net that a buffer,
+inverter, delay cell or clock gate drives from a clock net. The candidate
+table's gate outputs are built by the flow's own script and marked as signal
+nets, and are clock nets by the second rule.
 
 .. list-table::
    :header-rows: 1
@@ -1160,7 +1163,49 @@ from the start they became port, slew and setup buffers as well.
 The allowance does not reach every input. The flow's hold repair leaves some
 ``cong_in_valid`` paths into the link intake short of its own target, and
 one path between the candidate table's registers stays short at FF
-(``runs/top_crosstalk_allowance.rst``).
+(``runs/top_crosstalk_allowance.rst``). The hold ECO below closes them.
+
+Hold ECO
+~~~~~~~~
+
+After detailed routing and fill, a scripted ECO stage (``make
+eco-solstice_voq``, ``flow/solstice_voq/hold_eco.tcl``) pads the top's own
+ends that miss hold under the crosstalk bound:
+
+1. The routed top is extracted from its DEF by OpenROAD with the kit's rules
+   and via resistances, as sign-off's extraction is, and the clock nets'
+   coupling is bounded by the bound's own rewriting of the parasitics. The
+   layout tool's own extraction gave the trunk's nets about a fifth less
+   capacitance and one path between the candidate table's registers 13.6 ps
+   more hold slack under the bound, so it does not serve here.
+2. The top is timed in ``func`` mode at SS and FF in one session, the
+   partitions by their models, with the bound's early parasitics for early
+   arrival and its late ones for late arrival.
+3. Every register input and output port of the top with less than 5 ps of
+   hold slack at either corner gets a delay cell in front of one pin of its
+   worst hold path. The pin is the one nearest the path's start whose setup
+   slack, through that pin and under the bound, stays at 10 ps or more after
+   a cell that covers the need, so that the ends behind it share the cell.
+   Where no pin takes such a cell, the pin with the most setup slack gets the
+   largest cell that it can take. Clock pins, the ports' own nets and the
+   partitions' pins are never padded. The cells are BUFx2 and HB1xp67 to
+   HB4xp67. Their delays are measured in place on the first pin, late and
+   early at SS and early at FF, and setup pays the late delay while hold
+   gains the early ones. The ends are timed again after each round, for up to
+   six rounds.
+4. The new cells are placed next to their loads with every other cell held,
+   the nets whose pins changed are routed again, fill is put back, and the
+   stage stops if the router leaves a violation.
+5. The padded layout is extracted and bounded again, and timed at each corner
+   in a session of its own, since the session with both corners drops the FF
+   library's extra XOR2xp5 and XNOR2xp5 arcs. Those reports end the stage
+   (``build/solstice_voq/eco/padded_slow.rpt`` and ``padded_fast.rpt``).
+
+Ends in the partitions are not padded. Their models carry no bound, and the
+flat bound passed every path between the levels on the release 1.2
+candidates. The target and the floor are the ECO's own margins for the
+differences between its timing and the flat bound's, not limits. The flat
+bound (``make check-crosstalk-bound``) judges the result.
 
 Timing budgets
 --------------

@@ -22,8 +22,8 @@ foreach path [concat [dict values $stages] [list $::env(REPORT_DB)]] {
 }
 
 # The repair names its hold buffers hold<number>, and keeps the name from
-# stage to stage.
-set hold_pattern {^hold[0-9]+$}
+# stage to stage. The top's hold ECO names its delay cells hold_eco<number>.
+set hold_pattern {^hold(_eco)?[0-9]+$}
 
 # STAGE DATABASES
 set stage_holds {}
