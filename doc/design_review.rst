@@ -863,7 +863,8 @@ finding.
        clock gates in the bound, and keep clock pins out of the ECO.
      - ``make check-crosstalk-bad-inputs`` (``gated_clock.def``), ``make
        check-crosstalk-bound``
-     - fixed in ``e599f87`` and the ECO's commit; BOUND_RESULT
+     - fixed in ``e599f87`` and ``8c2fe95``: on build 13 the bound passes, hold
+       +14.3 ps at SS and +4.0 ps at FF
    * - With both corners in one session, the fast corner drops the fast
        library's extra XOR2xp5 and XNOR2xp5 arcs (``STA-1122``), and one hold
        path through ``u_age_sweep._17328_`` read 108.6 ps at FF against 101.7
