@@ -396,3 +396,24 @@ is an estimate. Area is cell area without macros.
      - 0
      - 2,385
      - ``top_crosstalk_allowance.rst``
+   * - hold ECO, build 12 (first form; the bound then left out the gated
+       clock nets)
+     - solstice_voq
+     - GDS, sign-off slack and electrical; bound passed as it then stood
+     - +51.5
+     - 0
+     - +10.9 (FF)
+     -
+     -
+     -
+     - ``top_crosstalk_allowance.rst``
+   * - hold ECO, build 13 (bound traces the clock network, 231 delay cells)
+     - solstice_voq
+     - GDS, sign-off slack and electrical; crosstalk bound passes
+     - +51.5
+     - 0
+     - +10.9 (FF)
+     -
+     - 0 (router)
+     -
+     - ``top_crosstalk_allowance.rst``

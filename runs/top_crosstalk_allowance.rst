@@ -161,6 +161,71 @@ PASS`` (28 passed) and ``solstice_voq`` ``SIGNOFF PASS`` (29 passed, drc with
 ``doc/images/solstice_voq_routed.png`` and ``doc/images/voq_port_routed.png``
 are drawn from these layouts.
 
+Hold ECO
+--------
+
+The second candidate's bound misses were all the top's own ends, which the
+flow's repair at global route leaves short because it times on the layout
+tool's estimates without the bound. They are now padded after routing by a
+scripted ECO that times the routed top as the bound does (specification,
+Hold ECO; ``make eco-solstice_voq``). Both builds start from build 11's
+routed top, which the unchanged stages rebuild byte for byte.
+
+Before the ECO could be written, its timing had to agree with the flat
+bound's. On build 11 the layout tool's own extraction put
+``cong_in_valid[12]`` into ``head[12][4]`` at -23.4 ps at SS, close to the
+bound's -23.5 ps, but the path from ``pending_egress[10]`` into
+``g_group[201].row[1]`` at +3.5 ps at FF against -10.1 ps. The capture
+clock arrived 17.7 ps earlier, since the layout tool's extraction gave the
+trunk's nets about a fifth less capacitance than sign-off's (13.8 against
+10.9 fF on ``clk_west_gates_repeater1_net``) and its coupling threshold kept
+584 fF of clock coupling where sign-off's extraction kept 1,309 fF. An
+extraction in OpenROAD from the routed DEF, with the kit's rules and via
+resistances, reproduced sign-off's parasitics exactly, and with them the
+layout tool's timing gave the candidate table's path -10.1 ps, as the bound
+does, and the link intake's 2.7 to 4.3 ps less than the bound.
+
+12. **First form of the ECO.** 147 delay cells on ends of the link intake,
+    the candidate table and the upstream forwarder and on AHB-Lite and
+    congestion outputs. Sign-off's slack and electrical checks
+    alone: setup +51.5 ps, hold +10.9 ps at FF, as on build 11. The bound as
+    it then stood passed: setup +17.4 ps at SS, hold +9.8 ps at SS and +4.0 ps
+    at FF. A review of the ECO (``doc/design_review.rst``, Review of the hold
+    ECO) then found that the bound itself left out the candidate table's 256
+    gate outputs, which the flow's gate script leaves marked as signal nets
+    in the DEF. With them bounded, build 12 had ten ends below 0 at FF
+    (``g_group[48].row[10]`` into ``g_group[57].row[10]/SI``, -6.5 ps).
+13. **The bound traces the clock network, and the ECO's delays are measured
+    early and late** (``e599f87``, ``8c2fe95``). The bound now counts 943
+    clock nets in the top, 256 of them found through the clock gates, and
+    1,659 fF of clock coupling. Before the ECO, 288 of the top's ends were
+    below the ECO's 5 ps (worst -30.2 ps at SS on ``head[12][4]``, -16.1 ps
+    at FF on ``g_group[201].row[1]``). The ECO put in 231 cells (217 BUFx2,
+    14 HB2xp67) in five rounds: 99 on the link intake, 97 on the candidate
+    table, 14 on the upstream forwarder and 19 on outputs. The router left no
+    violation. Timed again one corner a session on the padded layout's
+    extraction, every end of the top kept at least 13.6 ps at SS and 5.2 ps
+    at FF under the bound. Sign-off's slack and electrical checks alone: setup
+    +51.5 ps at SS, hold +10.9 ps at FF. The flat bound passes at both
+    corners in both modes.
+
+ECO report and bound lines of build 13::
+
+    delay of BUFx2_ASAP7_75t_R at u_link_intake._2338_/A1: 34.71 ps late and 28.73 ps early at SS, 14.19 ps early at FF
+    delay of HB2xp67_ASAP7_75t_R at u_link_intake._2338_/A1: 57.60 ps late and 48.42 ps early at SS, 23.20 ps early at FF
+    231 delay cells inserted
+    slow  hold      13.59  cong_in_valid[3] -> u_link_intake.second[3][10]$_DFFE_PP_/D
+    fast  hold       5.22  u_candidate_table.pending_egress[2]$_DFF_P_/QN -> u_candidate_table.g_group[122].row[5]$_DFF_P_/D
+    SS     func   setup     +0.0174    +0.0174
+    SS     func   hold      +0.0143    +0.0395
+    FF     func   hold      +0.0040    +0.0040
+    PASS: no negative slack flat at SS, FF in func, shift mode (BOUND: ...)
+
+The worst end under the bound at FF is now a path between the levels
+(``u_config_master.cfg_wdata[20]`` into ``u_port7``'s configuration
+request, +4.0 ps), which the ECO leaves alone, and the top's own ends start
+at +5.2 ps.
+
 Before and after
 ----------------
 
