@@ -381,7 +381,10 @@ def scan_rows(top_chains, partition_chains, latches, path):
 
 
 # CONSTRAINTS
-BUDGET = re.compile(r"^port_budget\s+\$outside\s+(\{[^}]*\}|\S+)\s+(\d+)(?:\s+(\d+))?$")
+# The crosstalk allowance, the last argument of some budgets, is 0 outside the
+# flow's own mode, so the hand-off budgets are the delays alone.
+BUDGET = re.compile(r"^port_budget\s+\$outside\s+(\{[^}]*\}|\S+)\s+(\d+)(?:\s+(\d+))?"
+                    r"(?:\s+\$(?:top|voq_port)_input_allowance)?$")
 MODE_TEST = re.compile(r'^if \{\$sdc_mode eq "(\w+)"\} \{$')
 
 
