@@ -417,3 +417,26 @@ is an estimate. Area is cell area without macros.
      - 0 (router)
      -
      - ``top_crosstalk_allowance.rst``
+   * - release 1.2 run, ``make signoff SIGNOFF_JOBS=12`` on an empty build
+       folder (``be9fe94``, build 13), then the release bars
+     - solstice_voq
+     - GDS, whole sign-off, SIGNOFF PASS; 24 own checks passed, the
+       crosstalk bound included; release bars SIGNOFF PASS (30 passed)
+     - +51.5
+     - 0
+     - +10.9 (FF)
+     - 0
+     - 0
+     - 5,645
+     - ``top_crosstalk_allowance.rst``
+   * - release 1.2 run (``be9fe94``)
+     - voq_port
+     - GDS, whole sign-off, SIGNOFF PASS; release bars SIGNOFF PASS (29
+       passed)
+     - +59.0
+     - 0
+     - +10.7 (FF)
+     - 0
+     - 0
+     - 2,385
+     - ``top_crosstalk_allowance.rst``

@@ -226,69 +226,124 @@ The worst end under the bound at FF is now a path between the levels
 request, +4.0 ps), which the ECO leaves alone, and the top's own ends start
 at +5.2 ps.
 
+Release run
+-----------
+
+The release run is ``make signoff SIGNOFF_JOBS=12`` from an empty build folder
+on a clean clone of ``be9fe94``, with the locked limits compared (1 h 26 min
+here). The top's padded layout is build 13's byte for byte, and the
+partition's is build 11's. ``voq_port`` gave ``SIGNOFF PASS`` (28 passed),
+``solstice_voq`` ``SIGNOFF PASS`` (29 passed, ``drc`` with 0 violations), and
+all 24 own checks passed, the crosstalk bound, flat timing, the hand-off views
+written and read back and the clock reports on sign-off's extraction among
+them. Lines from the reports::
+
+    SIGNOFF PASS voq_port: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    PASS  slack        42 of 42 items passed, 232 s
+    PASS  drc          3 of 3 items passed, 2108 s
+    SIGNOFF PASS solstice_voq: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    SS     func   hold      +0.0268    +0.0776     (check-flat-timing)
+    FF     func   hold      +0.0109    +0.0307     (check-flat-timing)
+    SS     func   setup     +0.0174    +0.0174     (check-crosstalk-bound)
+    SS     func   hold      +0.0143    +0.0395     (check-crosstalk-bound)
+    FF     func   hold      +0.0040    +0.0040     (check-crosstalk-bound)
+    24 passed, 0 failed
+
+The release bars then ran on that build, one level at a time with their own
+output folders. ``signoff run signoff/voq_port.toml --release`` gave
+``SIGNOFF PASS voq_port: 29 passed``, with nothing open. ``signoff run signoff/solstice_voq.toml --release`` gave
+``SIGNOFF PASS solstice_voq: 30 passed``, with nothing open and the same
+figures. Release 1.2 is released on these two runs. Excerpts of the two
+release-bar runs::
+
+    SIGNOFF PASS voq_port: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    PASS  slack        42 of 42 items passed, 217 s
+    PASS  clocks       10 of 10 items passed, 2051 s
+    PASS  drc          3 of 3 items passed, 2185 s
+    SIGNOFF PASS solstice_voq: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+``doc/images/solstice_voq_routed.png`` is drawn from this run's layout, and
+``doc/integration_tables.rst`` and ``runs/signoff.csv`` come from it.
+
 Before and after
 ----------------
 
 Sign-off figures are each level's sign-off. Clock figures marked "flow" come
 from ``make report-clock-groups``, which reads the flow's own extraction; for
-the first candidate the sign-off extraction's figure is given in brackets,
-and it was not measured for the second.
+the first candidate and the release run the sign-off extraction's figure is
+given in brackets (``make report-clock-groups-signoff``), and it was not
+measured for the second candidate. The bound's figures before the release
+run leave out the candidate table's 256 gate outputs, which the bound has
+counted as clock nets since ``e599f87``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 20 20
+   :widths: 32 17 17 17 17
 
    * - Figure
      - Release 1.1
      - First candidate (``f37be3f``)
      - Second candidate (``47017f4``)
+     - Release 1.2 run (``be9fe94``)
    * - crosstalk bound, hold at SS / FF, setup at SS
      - -145.1 / -98.4, -104.4 ps
      - -25.1 / -17.6, -24.4 ps
      - -23.5 / -12.4, +17.4 ps
+     - +14.3 / +4.0, +17.4 ps
    * - bound, worst hold between the levels at SS / FF
      - not listed
      - -25.1 / -17.6 ps
+     - +39.5 / +4.0 ps
      - +39.5 / +4.0 ps
    * - top setup at SS; hold at SS / FF
      - +46.8; +21.9 / +8.4 ps
      - +35.9; +31.9 / +10.3 ps
      - +51.5; +16.4 / +10.9 ps
+     - +51.5; +26.8 / +10.9 ps
    * - flat hold at FF; worst between the levels
      - +5.3; +5.3 ps
      - +10.3; +12.8 ps
+     - +10.9; +30.7 ps
      - +10.9; +30.7 ps
    * - partition setup at SS; hold at FF
      - +45.6; +13.1 ps
      - +45.6; +13.1 ps
      - +59.0; +10.7 ps
+     - +59.0; +10.7 ps
    * - port skew (limit 50), clock slew at TT (limit 60)
      - 35.1, 48.8 ps
      - 17.3, 50.7 ps
+     - 16.8, 45.8 ps
      - 16.8, 45.8 ps
    * - trunk halves at their partitions' pins, apart, SS / FF (flow)
      - 30.5 / 18.6 ps
      - 8.5 / 6.1 ps (18.5 / 11.1)
      - 5.5 / 3.1 ps
+     - 5.5 / 3.1 ps (13.1 / 8.6)
    * - the eight partitions' registers, spread at SS (flow)
      - 34.4 ps
      - 10.4 ps (21.6)
      - 6.6 ps
+     - 6.6 ps (14.1)
    * - hold buffers in the top; in one partition
      - 2,152; 828
      - 1,233; 828
      - 2,427; 841
+     - 2,658; 841
    * - top placed cells, cell area
      - 36,548, 5,584.2 um²
      - 35,571, 5,491.7 um²
      - 36,524, 5,628.4 um²
+     - 36,755, 5,645.2 um²
    * - partition placed cells, cell area, power
      - 16,716, 2,401.0 um², 29.3 mW
      - 16,716, 2,401.0 um², 29.3 mW
      - 16,522, 2,385.1 um², 29.4 mW
+     - 16,522, 2,385.1 um², 29.4 mW
    * - top clock power, own power; whole block (TT, workload)
      - 2.88, 8.36; 243.1 mW
      - 2.84, 8.25; 243.0 mW
+     - 2.82, 8.49; 243.5 mW
      - 2.82, 8.49; 243.5 mW
 
 The second candidate's 2,427 top hold buffers sit mostly on inputs: 583 on
@@ -298,32 +353,36 @@ The second candidate's 2,427 top hold buffers sit mostly on inputs: 583 on
 Job targets
 -----------
 
-The release 1.2 targets, on the second candidate:
+The release 1.2 targets, on the release run:
 
+* crosstalk bound at least 0 at both corners for setup and hold: met (setup
+  +17.4 ps at SS, hold +14.3 ps at SS and +4.0 ps at FF, with the gate
+  outputs bounded). The spine rule, the rule on the region ends and clusters
+  (build 4 of the spine record) and the allowance had each missed it; the
+  hold ECO closed the top's own ends that were left;
+* top and flat hold at FF at least +9.9 ps: met (+10.9 ps in both);
+* port skew at most 25 ps: met (16.8 ps);
+* the eight partitions' register spread at most 15 ps at SS: met, 14.1 ps on
+  sign-off's extraction (6.6 ps on the flow's);
+* trunk halves within 10 ps at SS and FF: met on the flow's extraction (5.5
+  and 3.1 ps), missed on sign-off's at SS (13.1 ps; 8.6 ps at FF). The clock
+  trim balances the halves on the flow's extraction, which gives the trunk's
+  nets about a fifth less capacitance than sign-off's (specification, Hold
+  ECO). Trimming on sign-off's extraction was not tried;
 * clock runs at most 10% coupling to signal nets: missed on four of the
   eight (root 18.3%, W gates 14.2%, C 12.3%, E 20.3%), from the spine rule's
-  floor, as in the first candidate;
-* trunk halves within 10 ps at SS and FF, registers' spread at most 15 ps at
-  SS: met on the flow's extraction (5.5 / 3.1 and 6.6 ps), not measured on
-  sign-off's;
-* port skew at most 25 ps: met (16.8 ps);
-* top and flat hold at FF at least +9.9 ps: met (+10.9 ps in both);
-* crosstalk bound at least 0: met for setup at both corners and for every
-  path between the levels, missed for hold on ``cong_in_valid`` into the
-  link intake (-23.5 ps at SS, -12.4 ps at FF) and on one path between the
-  candidate table's registers at FF (-10.1 ps on build 11);
-* top hold buffers at most 2,000: missed (2,427), since the allowance pads
-  every input;
-* top setup, placed cells, clock power no worse than release 1.1's: met;
-  cell area (+44.2 um², 0.8%), own power (+0.13 mW) and the whole block's
-  power (+0.4 mW) are a little above, from the hold buffers.
+  floor, with the spine rule, the rule on the region ends and clusters and
+  the allowance as the three attempts;
+* top hold buffers at most 2,000: missed (2,658: 2,427 from the flow's
+  repairs, since the allowance pads every input, and 231 from the ECO);
+* top setup at SS and clock power no worse than release 1.1's: met (+51.5
+  against +46.8 ps, 2.82 against 2.88 mW). Placed cells (36,755 against
+  36,548, +0.6%), cell area (5,645.2 against 5,584.2 um², +1.1%), own power
+  (8.49 against 8.36 mW) and the whole block's power (243.5 against 243.1 mW)
+  are above, from the hold buffers. The margins that moved are the
+  allowance (specification, Crosstalk allowance) and the ECO's target and
+  floor (specification, Hold ECO).
 
-Three attempts at the bound have now missed it: the spine rule, the rule on
-the region ends and clusters (build 4 of the spine record), and this
-allowance. Every miss left is a hold path inside the top that the flow's own
-repair did not close against its target. Not tried: padding those private
-legs by hand in a scripted ECO, lower stacked targets (allowance and margin
-together), and a bound with switching windows.
-
-What was not checked: the clock figures on sign-off's extraction for the
-second candidate, and build 8, whose results were not kept.
+What was not checked: build 8, whose results were not kept, the clock figures
+on sign-off's extraction for the second candidate, and sign-off's ``drc`` on
+builds 12 and 13 before the release run.

@@ -16,50 +16,34 @@ every port latency as the specification gives it.
 
 The routed partition: route table and map banks in the west column, the eight
 VOQ banks in two columns at the east side. The routed top is in
-`doc/images/solstice_voq_routed.png`, drawn from the second release 1.2
-candidate, whose layout the current sources build: the eight partitions on a south band of
-port buffers, under a spine, with the link intake at the west end, the
+`doc/images/solstice_voq_routed.png`, drawn from the release 1.2 run: the
+eight partitions on a south band of port buffers, under a spine, with the link intake at the west end, the
 backlog sum and map writes in the middle and the AHB-Lite slave at the east
 end.
 
 ## Status
 
-**Release 1.1 is the release** (see Releases below). It rebuilt the top's
-clock and its hold repair (`runs/top_clock.rst`). Its release run was one
-`make signoff SIGNOFF_JOBS=12` from an empty build folder on a clean clone of
-commit `119acd0`, with the locked limits compared (1 h 32 min here). It gave
-`SIGNOFF PASS` for `voq_port` (28 passed) and `solstice_voq` (29 passed), and
-all 21 own checks passed (flat timing, IR sum, scan shift, four-state reset,
-bench with assertions, partition budgets, the clock and hold-buffer reports,
-hand-off views read back). The release bars (`signoff run signoff/NAME.toml
---release`) then ran on that build: `SIGNOFF PASS` for `voq_port` (29 passed) and `solstice_voq` (30 passed), nothing open (`runs/top_clock.rst`, Release run). The integration
-tables (`doc/integration_tables.rst`) and the hand-off views come from that
-build. Every figure below names that run. The partition's layout and views
-are identical to release 1.0's. Four of the release's own clock targets were
-missed; `runs/top_clock.rst` lists each with its best figure and what limits
-it.
-
-**Release 1.2 was not released.** Its first candidate (`f37be3f`) kept
-other wires three tracks from the clock runs in the spine, held those runs to
-M6 and M7, weighed the worst branch in the clock trim, and added a crosstalk
-bound on the clock nets (`runs/top_clock_spine.rst`). The second candidate
-adds a crosstalk allowance to the layout flow, which repairs the top's and
-the partition's inputs for the bound's cost (specification, Crosstalk
-allowance; `runs/top_crosstalk_allowance.rst`). Its run was one `make signoff
-SIGNOFF_JOBS=12` from an empty build folder on a clean clone of `47017f4`,
-with the locked limits compared. It gave `SIGNOFF PASS` for `voq_port` (28
-passed) and `solstice_voq` (29 passed), and every own check passed except the
-crosstalk bound, which stands open in `signoff/pending`. The bound now passes
-setup at both corners and every path between the levels, and misses hold on
-`cong_in_valid` inputs into the link intake (-23.5 ps at SS and -12.4 ps at FF,
-against -25.1 and -17.6 ps on the first candidate). A release
-needs that check to pass, so release 1.1 stays the release, and the
-integration tables and hand-off views stay its. On the second candidate the
-top's setup at SS is +51.5 ps (release 1.1: +46.8), hold at FF +10.9 ps in
-the top and flat (+8.4 and +5.3), port skew 16.8 ps (35.1), 2,427 hold
-buffers (2,152) and 36,524 placed cells (36,548). The top's cell area
-(5,628.4 against 5,584.2 um²) and power (243.5 against 243.1 mW) are a little
-above release 1.1's.
+**Release 1.2 is the release** (see Releases below). It isolates the clock
+trunk in the spine, bounds crosstalk on the clock nets with a check of its
+own, repairs the inputs for the bound's cost with a crosstalk allowance, and
+pads the top's last hold misses under the bound in a scripted ECO after
+routing (specification, Crosstalk bound, Crosstalk allowance and Hold ECO;
+`runs/top_clock_spine.rst`, `runs/top_crosstalk_allowance.rst`). Its release
+run was one `make signoff SIGNOFF_JOBS=12` from an empty build folder on a
+clean clone of commit `be9fe94`, with the locked limits compared (1 h 26 min
+here). It gave `SIGNOFF PASS` for `voq_port` (28 passed) and `solstice_voq`
+(29 passed), and all 24 own checks passed, the crosstalk bound included
+(setup +17.4 ps at SS, hold +14.3 ps at SS and +4.0 ps at FF). The release
+bars (`signoff run signoff/NAME.toml --release`) then ran on that build:
+`SIGNOFF PASS` for `voq_port` (29 passed) and `solstice_voq` (30 passed),
+nothing open (`runs/top_crosstalk_allowance.rst`, Release run). The
+integration tables (`doc/integration_tables.rst`) and the hand-off views come
+from that build, and every figure below names that run. Against release 1.1,
+the top's setup at SS rose from +46.8 to +51.5 ps, hold at FF from +8.4 to
++10.9 ps in the top and from +5.3 to +10.9 ps flat, and port skew fell from
+35.1 to 16.8 ps. The price is hold buffers (2,658 against 2,152) and 1.1% of
+the top's cell area. Some of the release's own targets were missed; the
+record lists each with its best figure and what limits it.
 
 ## Releases
 
@@ -70,33 +54,35 @@ released it. Tags are not used, since they do not travel with every copy.
 |---|---|---|---|
 | 1.0 | `a71d804` | `30bc20f` | both levels signed off, hand-off views, integration notes |
 | 1.1 | `119acd0` | `690a594` | the top's clock tree to the candidate table's gates, clock balance at global route, hold repair on extraction-like estimates, surplus hold buffers removed |
+| 1.2 | `be9fe94` | RELEASED_BY | the clock trunk isolated in the spine, a crosstalk bound on the clock nets, a crosstalk allowance on the inputs, a scripted hold ECO under the bound after routing |
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps | met | partition +45.6 ps; top +46.8 ps | release 1.1 run, sign-off of each level |
-| hold at SS and FF, 8 ps | met | partition +35.9 ps (SS), +13.1 ps (FF); top +21.9 ps (SS), +8.4 ps (FF) | release 1.1 run, sign-off of each level |
-| flat timing across both levels | met | setup +45.6 ps at SS, hold +21.9 ps at SS and +5.3 ps at FF, both modes | release 1.1 run, `make check-flat-timing` |
-| port skew, clock-pin slew | 50 ps of the mean; 60 ps at TT | partition 4.4 ps, 26.6 ps; top 35.1 ps, 48.8 ps | release 1.1 run, sign-off clocks |
-| throughput | 1000 descriptors per 1000 cycles per port | 1000 (`FIGURE desc_per_kcycle`) | release 1.1 run, bench `+test=workload` |
-| message rate | one message per cycle, apart from the sweep's hold (at least 937.5 per 1000 at 64-cycle ticks) | 967 per 1000 cycles on a saturated one-bank stream (`FIGURE msg_per_kcycle`) | release 1.1 run, bench `+test=messages` |
-| SLVT share | at most 35% of cells | partition 10.1% (placed), top 11.7% (routed) | release 1.1 run, `make check-slvt-voq_port`, `check-slvt-solstice_voq` |
-| port budgets | north 400, south 500, west 550, AHB 450 ps | constrained and met in both modes | release 1.1 run, sign-off sdc and slack |
+| setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps | met | partition +59.0 ps; top +51.5 ps | release 1.2 run, sign-off of each level |
+| hold at SS and FF, 8 ps | met | partition +36.0 ps (SS), +10.7 ps (FF); top +26.8 ps (SS), +10.9 ps (FF) | release 1.2 run, sign-off of each level |
+| flat timing across both levels | met | setup +54.0 ps at SS, hold +26.8 ps at SS and +10.9 ps at FF, both modes | release 1.2 run, `make check-flat-timing` |
+| crosstalk bound on the clock nets (the project's own) | no negative slack | setup +17.4 ps at SS, hold +14.3 ps at SS and +4.0 ps at FF, both modes | release 1.2 run, `make check-crosstalk-bound` |
+| port skew, clock-pin slew | 50 ps of the mean; 60 ps at TT | partition 5.8 ps, 25.0 ps; top 16.8 ps, 45.8 ps | release 1.2 run, sign-off clocks |
+| throughput | 1000 descriptors per 1000 cycles per port | 1000 (`FIGURE desc_per_kcycle`) | release 1.2 run, bench `+test=workload` |
+| message rate | one message per cycle, apart from the sweep's hold (at least 937.5 per 1000 at 64-cycle ticks) | 967 per 1000 cycles on a saturated one-bank stream (`FIGURE msg_per_kcycle`) | release 1.2 run, bench `+test=messages` |
+| SLVT share | at most 35% of cells | partition 7.9% (placed), top 13.8% (routed) | release 1.2 run, `make check-slvt-voq_port`, `check-slvt-solstice_voq` |
+| port budgets | north 400, south 500, west 550, AHB 450 ps | constrained and met in both modes | release 1.2 run, sign-off sdc and slack |
 | utilization at the floorplan | 52% | partition 52.0%; top regions sized at 52% | floorplans |
-| plain channels | at most 12 um | spine 11.88 um, gaps 2.16 um | release 1.1 run, `make check-channels` |
-| routing layers | partition M1 to M6, top M1 to M7, supply M8 and M9 | as specified | release 1.1 run, sign-off routing |
-| static IR drop | partition 1.0%, top 2.0%, 3% in sum | partition 0.82% (VDD), 0.84% (VSS); top 1.65% and 1.56% over the bump plan; sum 2.46% and 2.40% | release 1.1 run, sign-off ir; `make check-ir-sum` |
-| power | estimated | partition 29.3 mW; 243.1 mW for the whole block (macros' added power included) | release 1.1 run, sign-off power |
-| withdrawn 128x64 macro | in no netlist | absent from every netlist under `build/` | release 1.1 run, `make check-withdrawn` |
-| port latencies | the specification's table | every row checked | release 1.1 run, bench `+test=latency` |
-| coverage | 90% of lines and branches | partition 100% and 100%; top 99.2% and 98.8% | release 1.1 run, sign-off coverage |
-| mutants | 26 of 30, 14 of 20 in control | partition 30 and 20; top 30 and 19, the survivor being mutant 91, which no port can show (test plan) | release 1.1 run, sign-off mutants |
-| partition size | about 14,000 cells at synthesis with `NUM_CLASSES` = 3 | 13,789 at synthesis, 16,716 placed and routed | release 1.1 run |
-| top size | about 23,500 cells of its own at synthesis | 23,367 at synthesis, 36,548 placed and routed | release 1.1 run |
+| plain channels | at most 12 um | spine 10.80 um, gaps 2.16 um | release 1.2 run, `make check-channels` |
+| routing layers | partition M1 to M6, top M1 to M7, supply M8 and M9 | as specified | release 1.2 run, sign-off routing |
+| static IR drop | partition 1.0%, top 2.0%, 3% in sum | partition 0.82% (VDD), 0.84% (VSS); top 1.65% and 1.56% over the bump plan; sum 2.46% and 2.40% | release 1.2 run, sign-off ir; `make check-ir-sum` |
+| power | estimated | partition 29.4 mW; 243.5 mW for the whole block (macros' added power included) | release 1.2 run, sign-off power |
+| withdrawn 128x64 macro | in no netlist | absent from every netlist under `build/` | release 1.2 run, `make check-withdrawn` |
+| port latencies | the specification's table | every row checked | release 1.2 run, bench `+test=latency` |
+| coverage | 90% of lines and branches | partition 100% and 100%; top 99.2% and 98.8% | release 1.2 run, sign-off coverage |
+| mutants | 26 of 30, 14 of 20 in control | partition 30 and 20; top 30 and 19, the survivor being mutant 91, which no port can show (test plan) | release 1.2 run, sign-off mutants |
+| partition size | about 14,000 cells at synthesis with `NUM_CLASSES` = 3 | 13,789 at synthesis, 16,522 placed and routed | release 1.2 run |
+| top size | about 23,500 cells of its own at synthesis | 23,367 at synthesis, 36,755 placed and routed | release 1.2 run |
 | outline | a strip of about 6:1 | die 784.296 x 129.06 um, partition 85.536 x 114.48 um | floorplans |
 
 Figures rest on the typical-only macro models derated by 10%, so every timing
-and power figure is an estimate. The whole block has 170,276 placed cells
-(8 x 16,716 and 36,548) and 88 macros, against the early estimate of 206,000
+and power figure is an estimate. The whole block has 168,931 placed cells
+(8 x 16,522 and 36,755) and 88 macros, against the early estimate of 206,000
 cells. The partition came out at 13,789 cells at synthesis with the most
 classes that the specification allows, and the design was neither padded nor
 cut to meet the estimate (`runs/synth_classes.rst`).
@@ -109,30 +95,36 @@ What is open:
 - The sign-off bench is built without the design's assertions. They run in
   `make check-bench-assertions` (all six runs, in the four-state simulator),
   which CI and `make signoff` both run.
-- Of the targets set for release 1.1 (`runs/top_clock.rst`), none is met
-  in full. The top holds 2,152 hold buffers (target 2,000, release 1.0 had
-  3,994). The gated registers spread over 42.7 ps at SS (target 20, before
-  52.6). The top's register mean stands 7.3 ps before the partitions' at SS
-  and 3.7 ps after at FF (target 5, before 17 and 18), and delay cells cannot
-  bring both corners within 6.3 ps. Insertion at the port registers stays
+- Of the targets set for release 1.1 (`runs/top_clock.rst`), none was met
+  in full on release 1.1, whose figures these are. The top held 2,152 hold
+  buffers (target 2,000, release 1.0 had 3,994). The gated registers spread over 42.7 ps at SS (target 20, before
+  52.6). The top's register mean stood 7.3 ps before the partitions' at SS
+  and 3.7 ps after at FF (target 5, before 17 and 18), and delay cells could not
+  bring both corners within 6.3 ps. Insertion at the port registers stayed
   near 500 ps at SS (target 400).
-- The crosstalk bound on the clock nets (`make check-crosstalk-bound`)
-  fails on release 1.1 and on both 1.2 candidates (`signoff/pending`). On the
-  second it misses hold only, on `cong_in_valid` inputs into the link
-  intake, which the flow's hold repair leaves short of its own target, and on
-  one path between the candidate table's registers at FF.
 - Of the targets set for release 1.2 (`runs/top_crosstalk_allowance.rst`,
-  Job targets), the hold at FF in the top and flat, port skew, top setup and
-  placed cells are met. The crosstalk bound's hold, the 2,000 hold buffers
-  and coupling of at most 10% on every clock run are missed, and the top's
-  cell area and power stand 0.8% and 0.2% above release 1.1's.
+  Job targets), the crosstalk bound at both corners, the hold at FF in the
+  top and flat, port skew, the partitions' register spread, top setup and
+  clock power are met. Missed: the 2,000 hold buffers (2,658, of which 231
+  from the hold ECO), coupling of at most 10% on four of the eight clock runs
+  (root 18.3%, W gates 14.2%, C 12.3%, E 20.3%), the trunk halves within
+  10 ps on sign-off's extraction at SS (13.1 ps; 8.6 ps at FF, 5.5 and 3.1 ps
+  on the flow's), and the top's placed cells, cell area and own power, which
+  stand 0.6%, 1.1% and 1.6% above release 1.1's.
+- The hold ECO's review left two low findings open: its rule of the pin
+  nearest the start may pad a functional pin for an end on a scan input, and
+  its stamp leaves out the Liberty lists of the Makefile (design review, hold
+  ECO). The ECO edits in a session of both corners, which passes by the fast
+  library's extra XOR2xp5 and XNOR2xp5 arcs, so its result is timed again one
+  corner a session and judged by the flat bound.
 - The crosstalk allowance's own review left two low findings open: the
   synthesis and view sessions keep it at 0 only because their environment
   lacks the setting, and the test chains' heads stand far from the
   east-edge test pins (design review, crosstalk allowance).
-- The clock report and the clock trim read the flow's own extraction, which
-  puts the branches and the trunk halves up to 29 ps apart from where
-  sign-off's puts them (design review, spine clock rule).
+- The clock trim reads the flow's own extraction, which puts the trunk
+  halves 5.5 ps apart at SS where sign-off's puts them 13.1 ps apart (design
+  review, spine clock rule). `make signoff` now also reports the clock groups
+  on sign-off's extraction (`make report-clock-groups-signoff`).
 - The gate branch's last leg of about 170 um has no repeater, the leaves are
   sized against the edge limit at SS rather than at TT, and the flow reads
   the partitions' insertion at FF at the SS pin slew.
