@@ -54,7 +54,7 @@ released it. Tags are not used, since they do not travel with every copy.
 |---|---|---|---|
 | 1.0 | `a71d804` | `30bc20f` | both levels signed off, hand-off views, integration notes |
 | 1.1 | `119acd0` | `690a594` | the top's clock tree to the candidate table's gates, clock balance at global route, hold repair on extraction-like estimates, surplus hold buffers removed |
-| 1.2 | `be9fe94` | RELEASED_BY | the clock trunk isolated in the spine, a crosstalk bound on the clock nets, a crosstalk allowance on the inputs, a scripted hold ECO under the bound after routing |
+| 1.2 | `be9fe94` | `4338589` | the clock trunk isolated in the spine, a crosstalk bound on the clock nets, a crosstalk allowance on the inputs, a scripted hold ECO under the bound after routing |
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
