@@ -603,9 +603,10 @@ cycle c reads the old entry, and one accepted in cycle c+2 or later the new one
 every partition that the request selects, all eight for a write and partition
 ``RT_SEL`` for a read, whether or not descriptors are waiting.
 
-A route-table write also updates the top's candidate copy. A message combined
-before cycle c uses the old candidates and one combined after cycle c+2 the new
-ones. In between the order is free.
+A route-table write also updates the top's candidate copy. A message is
+combined in the cycle in which the arbiter takes it (specification, Link intake
+and combine). One combined before cycle c uses the old candidates and one
+combined after cycle c+2 the new ones. In between the order is free.
 
 Register writes against their users
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -619,14 +620,16 @@ cycle c+1.
    * - Write
      - Outcome
    * - ``CTRL.enable``
-     - ``port_ready`` follows the new value from cycle c+2. Descriptors
+     - ``port_ready`` follows the new value from cycle c+3. Descriptors
        already accepted are enqueued or dropped as usual.
    * - ``PEND_LIMIT``
-     - path select uses the new limit in I2 from cycle c+2
+     - path select uses the new limit in I2 from cycle c+3
    * - ``AGE`` (top)
      - the top writes the partitions' copies of ``AGE_LIMIT`` with a request
-       of its own, which takes effect as above. A new ``TICK_PERIOD`` takes
-       effect at the next epoch boundary.
+       of its own, which reaches the partitions two cycles after the ``AGE``
+       write's address phase, as a partition-register write does, and takes
+       effect as above. A new ``TICK_PERIOD`` takes effect as the
+       specification's Time and age gives.
    * - ``LINK_PATH``
      - route-table writes from the next transfer on are checked against the
        new value, and entries already in the table are not checked again. The

@@ -170,7 +170,9 @@ the bank of the message that the age sweep gives way to (``msg_bank`` of
    * - 7:6
      - level: 00 low, 01 medium, 10 high, 11 counted as high
    * - 5:0
-     - timestamp, the value of ``map_now`` when the entry was written
+     - timestamp, the value of ``map_now`` in the cycle before a message or
+       initialisation write is presented on ``map_wr_*``, and in the cycle in
+       which a sweep write is presented on ``map_sw_*``
 
 VOQ slot
 ~~~~~~~~
@@ -310,11 +312,15 @@ Intake rule
 ``port_ready`` is registered. It is high in cycle t+1 only when all of these
 hold at the end of cycle t:
 
-* the partition is out of reset and ``CTRL.enable`` is set;
+* the partition is out of reset and ``CTRL.enable`` holds 1 during cycle t;
 * the free slots, less the descriptors accepted but not yet enqueued or dropped,
   number at least one after the handshake of cycle t;
 * no route-table access was requested in cycle t, because its slot is the
   lookup slot of cycle t+2 (see `Configuration`_).
+
+In the second condition a dropped descriptor leaves the count at the end of its
+I2. A slot freed by a grant in cycle g counts as free from the end of cycle
+g+2, so ``port_ready`` can rise in g+3.
 
 With no dequeue, exactly 464 descriptors (at ``NUM_CLASSES`` = 3) are accepted
 after reset, less any that are dropped.
@@ -416,15 +422,17 @@ cycle from the buffers. A message is 12 bits:
      - hops: the links the message has crossed, the one it arrived on included
 
 A message from link ``e`` is raised by the level of egress ``e`` with the hop
-table. Its path is ``LINK_PATH[e]``. The top keeps its own copy of every
-group's candidate egresses, written with the route table as a set of 16 bits
-per group. The map entry (group, path) is written only when egress ``e`` is a
-valid candidate of that group. The plane rule makes it candidate
-``LINK_PATH[e]``, as long as ``LINK_PATH`` is not changed after the route table
-is written. Other messages leave the map alone and are counted
-in ``MSG_IGNORED``, because a link outside the group's route must not overwrite
-the level that its own candidate reported. The new entry is the combined level
-with the timestamp ``map_now``.
+table. It is combined in the cycle in which the arbiter takes it from its link
+buffer, with the level of egress ``e`` of the cycle before. Its path is
+``LINK_PATH[e]``. The top keeps its own copy of every group's candidate
+egresses, written with the route table as a set of 16 bits per group. The map
+entry (group, path) is written only when egress ``e`` is a valid candidate of
+that group. The plane rule makes it candidate ``LINK_PATH[e]``, as long as
+``LINK_PATH`` is not changed after the route table is written. Other messages
+leave the map alone and are counted in ``MSG_IGNORED``, because a link outside
+the group's route must not overwrite the level that its own candidate
+reported. The new entry is the combined level with the timestamp that
+`Congestion map`_ gives for a message write.
 
 The map write goes to all eight partitions in the same cycle on ``map_wr_*``.
 A message taken into a link buffer in cycle t is presented on ``map_wr_*`` in
@@ -435,16 +443,20 @@ Upstream forward
 
 A message whose hops field is less than 3 is forwarded on ``cong_up_*`` with the
 combined level and hops + 1, whether it wrote the map or not. The upstream
-output has a two-entry buffer. When it is full the forward is dropped and
-counted in ``FWD_DROP``, and the map write goes ahead.
+output has a two-entry buffer. A forward is dropped when both entries are held
+and upstream takes neither in the cycle before the forward would appear on
+``cong_up_*``. A dropped forward is counted in ``FWD_DROP``, and the map write
+goes ahead.
 
 Time and age
 ~~~~~~~~~~~~
 
 ``map_now`` counts ticks modulo 64, one tick every ``TICK_PERIOD`` cycles.
-``TICK_PERIOD`` is at least 64 cycles. ``AGE_LIMIT`` is at most 31 ticks. An
-epoch is 16 ticks. A new ``TICK_PERIOD`` takes effect at the next epoch
-boundary.
+``TICK_PERIOD`` is at least 64 cycles. ``AGE_LIMIT`` is at most 31 ticks.
+``map_now`` is 0 after reset, and an epoch starts at every multiple of 16
+ticks, so the ``STATUS`` epoch field equals ``map_now[5:4]``. A new
+``TICK_PERIOD`` takes effect with the first epoch that starts at least two
+cycles after the ``AGE`` write's data phase ends.
 
 Age sweep
 ~~~~~~~~~
@@ -496,8 +508,8 @@ Map initialisation
 
 After reset the top writes all 128 words as medium with the current time, bank
 0 on ``map_wr_*`` and bank 1 on ``map_sw_*``, in 64 cycles. ``cong_in_ready``
-and ``ahb_hreadyout`` stay low until it is done. Every epoch stamp starts at
-epoch 0.
+and ``ahb_hreadyout`` stay low until it is done, and then rise in the same
+cycle. Every epoch stamp starts at epoch 0.
 
 Configuration
 -------------
@@ -518,6 +530,9 @@ nothing. A partition register number that is not listed below is unmapped.
 the map is initialised, so that an access in the first cycle after reset waits
 and then completes. This differs from the AMBA rule that a slave holds HREADYOUT
 high in reset, because a transfer accepted then would be lost.
+
+Once the map is initialised, the block drives ``ahb_hreadyout`` high with OKAY
+in every cycle outside its own data phases.
 
 .. list-table::
    :header-rows: 1
@@ -608,9 +623,10 @@ Byte addresses within the block (``HADDR[11:0]``):
 
 Software writes ``LINK_PATH`` before the route table. A route-table write in
 which a valid candidate ``p`` names an egress whose ``LINK_PATH`` is not ``p``
-breaks the plane rule. It gets ERROR and is dropped everywhere. The route table
-is not reset, so software writes every entry that traffic can use before it
-sets ``CTRL.enable``.
+breaks the plane rule. It gets ERROR and is dropped everywhere. A write refused
+by the plane rule sends no request to the partitions and takes no intake cycle.
+The route table is not reset, so software writes every entry that traffic can
+use before it sets ``CTRL.enable``.
 
 Partition registers (k):
 
@@ -658,6 +674,15 @@ Partition registers (k):
      - RO
      - 464
      - [9:0] free slots
+
+Bits that the register map does not list read as 0, and writes to them are
+ignored.
+
+``DROP_COUNT`` counts a drop at the end of its I2, and ``VOID_COUNT`` a void
+grant at the end of the cycle in which it is processed. ``MSG_IGNORED`` and
+``FWD_DROP`` count a message at the end of the cycle after its map write is
+presented or would be, and ``MSG_STALL`` counts each held cycle at the end of
+the next cycle.
 
 Configuration bus
 ~~~~~~~~~~~~~~~~~
