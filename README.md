@@ -73,6 +73,7 @@ released it. Tags are not used, since they do not travel with every copy.
 | static IR drop | partition 1.0%, top 2.0%, 3% in sum | partition 0.82% (VDD), 0.84% (VSS); top 1.65% and 1.56% over the bump plan; sum 2.46% and 2.40% | release 1.2 run, sign-off ir; `make check-ir-sum` |
 | power | estimated | partition 29.4 mW; 243.5 mW for the whole block (macros' added power included) | release 1.2 run, sign-off power |
 | withdrawn 128x64 macro | in no netlist | absent from every netlist under `build/` | release 1.2 run, `make check-withdrawn` |
+| descriptor storage | 512 descriptors a partition | missed: 464 at `NUM_CLASSES` = 3, because each of the 48 queues keeps a reserved tail slot that holds no descriptor (by the same rule 480 at 2 and 496 at 1, not run) | release 1.2 run, bench `+test=cases` (case `intake`) |
 | port latencies | the specification's table | every row checked | release 1.2 run, bench `+test=latency` |
 | coverage | 90% of lines and branches | partition 100% and 100%; top 99.2% and 98.8% | release 1.2 run, sign-off coverage |
 | mutants | 26 of 30, 14 of 20 in control | partition 30 and 20; top 30 and 19, the survivor being mutant 91, which no port can show (test plan) | release 1.2 run, sign-off mutants |
