@@ -40,7 +40,7 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=latency", "+test=route", "+test=messages", "+test=reset", "+test=cases"]
+    "plusargs": ["+test=workload", "+test=latency", "+test=route", "+test=messages", "+test=reset", "+test=ahb_init", "+test=cases"]
   },
   "spec": "doc/spec.rst",
   "model": "model/solstice_voq.py",

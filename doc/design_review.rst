@@ -164,10 +164,11 @@ faults, each with its failing case. Each is fixed in the specification.
        being initialised and the partitions not yet open, so a write could be
        lost or a route-table access could wait without end.
      - high
-     - ``ahb_hreadyout`` is held low during reset and until the map is
-       initialised, so the access waits and then completes (specification,
-       AHB-Lite slave).
-     - ``+test=reset``
+     - The slave takes every address phase by the AHB-Lite rule once out of
+       reset, and holds its data phase with ``ahb_hreadyout`` low until the
+       map is initialised, so the access waits and then completes on either
+       kind of bus (specification, AHB-Lite slave).
+     - ``+test=reset`` and ``+test=ahb_init``
      - fixed
 
 Review of the changed plan

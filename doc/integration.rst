@@ -211,8 +211,15 @@ one period and checks no hold on it. The rules for the chip are:
   initialises its congestion map in 64 cycles. ``ahb_hreadyout`` and
   ``cong_in_ready`` stay low until then. The testbench's reset run measured
   them high |reset_ready| cycles after ``rst_n`` rose, and it accepts 64 to 72.
-* An AHB-Lite access presented in the first cycle after ``rst_n`` rises waits
-  and then completes, and none is lost. A grant is dropped while the block is
+* The block takes no AHB-Lite address phase while ``rst_n`` is low or in the
+  four cycles from the one in which it rises. In that time the chip's
+  interconnect must complete no address phase to the block: it holds
+  ``ahb_hready`` low to the block or addresses no transfer to it. A bus whose
+  HREADY is the block's HREADYOUT does so by itself. After that the
+  interconnect may drive ``ahb_hready`` high whenever no slave holds a data
+  phase. An access that the block takes before its map is initialised is
+  held in its data phase and then completes with its own wait states, and
+  none is lost. A grant is dropped while the block is
   still in reset, and after that it finds the queues empty and is void and
   counted. No descriptor or message is taken until the ready outputs rise.
 
@@ -332,9 +339,10 @@ register (specification, AHB-Lite slave). Each route-table access also costs
 one cycle of intake in the partitions that it selects, so reprogramming under
 traffic takes a little intake bandwidth.
 
-``ahb_hreadyout`` is low during reset and until the map is initialised. This
-differs from the AMBA rule that a slave holds HREADYOUT high in reset, and the
-chip's AHB-Lite interconnect must accept it. A master that times out slow
+``ahb_hreadyout`` is low during reset and until the map is initialised, and a
+data phase that starts in that time is held until then. A low HREADYOUT in
+reset differs from the AMBA rule that a slave holds HREADYOUT high in reset,
+and the chip's AHB-Lite interconnect must accept it. A master that times out slow
 slaves must allow for the map initialisation after reset.
 
 Crossbar and links
@@ -367,7 +375,9 @@ checked in the block and must be checked by the chip:
 * IR drop from the package to the bumps. Electromigration is not checked in
   the block, because the kit's LEF gives no current limits.
 * The rules that the block relies on at its ports: the crossbar's grant and
-  credit rules, an AHB-Lite interconnect that accepts HREADYOUT low in reset,
+  credit rules, an AHB-Lite interconnect that accepts HREADYOUT low in reset
+  and completes no address phase to the block in reset or in the four cycles
+  from the one in which ``rst_n`` rises,
   ``scan_en`` low in ``func`` mode and a glitch-free ``rst_n``.
 
 Within the block, the minimum reset pulse of four cycles is not exercised,

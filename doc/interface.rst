@@ -454,10 +454,10 @@ presented.
 AHB-Lite
 ~~~~~~~~
 
-The block is an AHB-Lite slave on ``clk``. It samples an address phase in a
-cycle in which ``ahb_hsel`` and ``ahb_hready`` are high and ``ahb_htrans`` is
-NONSEQ or SEQ. The data phase follows and ends in the first cycle in which
-``ahb_hreadyout`` is high. Sizes, alignment, the ERROR response and the wait
+The block is an AHB-Lite slave on ``clk``. Once out of reset, it samples an
+address phase in every cycle in which ``ahb_hsel`` and ``ahb_hready`` are high
+and ``ahb_htrans`` is NONSEQ or SEQ. The data phase follows and ends in the
+first cycle in which ``ahb_hreadyout`` is high. Sizes, alignment, the ERROR response and the wait
 states of each access are in the specification's AHB-Lite slave.
 
 * Address and data phases are pipelined. The address phase of the next
@@ -735,8 +735,15 @@ After reset ends:
 * The map is initialised, with ``cong_in_ready`` and ``ahb_hreadyout`` low
   until it is done. A link message offered in the first cycle after reset is
   taken only once ``cong_in_ready`` rises.
-* An AHB access presented in the first cycle after reset waits until
-  ``ahb_hreadyout`` rises and then completes with its own wait states. No
+* The block takes no AHB address phase in the cycle in which ``rst_n`` rises
+  or in the three cycles after it, and the chip's interconnect completes none
+  to it then. From the next cycle on, an access whose address phase ends
+  before the map is initialised is held in its data phase with
+  ``ahb_hreadyout`` low. It ends with its own wait states, counted from the
+  cycle in which ``cong_in_ready`` rises, and with its own read data and
+  response. On a bus whose ``ahb_hready`` is ``ahb_hreadyout``, an access
+  presented in the first cycle after reset waits in its address phase until
+  ``ahb_hreadyout`` rises, and then completes with its own wait states. No
   access is lost and none hangs.
 * ``port_ready`` stays low until the map is initialised and software has set
   ``CTRL.enable``. A descriptor offered in the first cycle after reset is

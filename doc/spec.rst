@@ -509,7 +509,8 @@ Map initialisation
 After reset the top writes all 128 words as medium with the current time, bank
 0 on ``map_wr_*`` and bank 1 on ``map_sw_*``, in 64 cycles. ``cong_in_ready``
 and ``ahb_hreadyout`` stay low until it is done, and then rise in the same
-cycle. Every epoch stamp starts at epoch 0.
+cycle, unless the AHB-Lite slave holds a data phase (see `AHB-Lite slave`_).
+Every epoch stamp starts at epoch 0.
 
 Configuration
 -------------
@@ -526,10 +527,20 @@ every write that completed before its data phase, including the write just
 ahead of it. A write to a read-only register completes with OKAY and changes
 nothing. A partition register number that is not listed below is unmapped.
 
-``ahb_hreadyout`` is low during reset and stays low after ``rst_n`` rises until
-the map is initialised, so that an access in the first cycle after reset waits
-and then completes. This differs from the AMBA rule that a slave holds HREADYOUT
-high in reset, because a transfer accepted then would be lost.
+The slave leaves reset at the fourth rising edge after ``rst_n`` rises. From
+then on it samples every address phase in which ``ahb_hsel`` and ``ahb_hready``
+are high and ``HTRANS`` is NONSEQ or SEQ. Before that it takes none, so the
+chip's interconnect must complete no address phase to the block while
+``rst_n`` is low or in the four cycles from the one in which it rises.
+
+``ahb_hreadyout`` is low during reset and stays low until the map is
+initialised. The data phase of an access taken in that time is held, and it
+ends with its own wait states, read data and response, counted from the cycle
+in which ``cong_in_ready`` rises. On a bus whose ``ahb_hready`` is the block's
+``ahb_hreadyout``, an access presented in the first cycle after reset waits in
+its address phase instead, and is taken when ``ahb_hreadyout`` rises. A low
+``ahb_hreadyout`` in reset differs from the AMBA rule that a slave holds
+HREADYOUT high in reset, because a transfer taken then would be lost.
 
 Once the map is initialised, the block drives ``ahb_hreadyout`` high with OKAY
 in every cycle outside its own data phases.

@@ -43,7 +43,8 @@ module ahb_slave (
     WRITE_CHECK,
     READ_WAIT,
     ERROR_FIRST,
-    ERROR_SECOND
+    ERROR_SECOND,
+    HOLD
   } state_t;
 
   localparam logic [3:0] INDEX_AGE = 4'd2;
@@ -51,7 +52,18 @@ module ahb_slave (
   localparam logic [8:0] CFG_AGE_LIMIT = 9'd258;
 
   // ADDRESS PHASE DECODE
+  // An address phase taken before the map is initialised is held, and its
+  // decode runs again from the held copy once the map is ready. The bus
+  // address is copied in every cycle outside the hold.
+  logic [9:0] bus_word;
+  logic       bus_format_bad;
+  logic       taken;
+  logic       holding;
+  logic [9:0] held_word;
+  logic       held_write;
+  logic       held_format_bad;
   logic [9:0] word;
+  logic       write;
   logic       in_top;
   logic       in_route;
   logic       in_port;
@@ -60,26 +72,41 @@ module ahb_slave (
   logic       hreadyout;
   logic       bad;
   logic       accept;
+  logic       hold;
   logic       partition_read;
   logic       checked_write;
 
-  assign word        = ahb_haddr[11:2];
+  assign bus_word       = ahb_haddr[11:2];
+  assign bus_format_bad = (ahb_hsize != 3'b010) | (ahb_haddr[1:0] != 2'b00);
+  assign taken          = ahb_hsel & ahb_hready & ahb_htrans[1];
+
+  always_ff @(posedge clk) begin
+    if (!holding) begin
+      held_word       <= bus_word;
+      held_write      <= ahb_hwrite;
+      held_format_bad <= bus_format_bad;
+    end
+  end
+
+  assign word        = holding ? held_word : bus_word;
+  assign write       = holding ? held_write : ahb_hwrite;
   assign in_top      = (word[9:8] == 2'b00);
   assign in_route    = (word[9:8] == 2'b01);
   assign in_port     = word[9];
   assign top_mapped  = (word[7:4] == 4'd0) & (word[3:0] <= 4'd8);
   assign port_mapped = (word[5:0] <= 6'd2) | ((word[5:0] >= 6'd16) & (word[5:0] <= 6'd34));
-  assign bad         = (ahb_hsize != 3'b010) | (ahb_haddr[1:0] != 2'b00)
+  assign bad         = (holding ? held_format_bad : bus_format_bad)
                      | (in_top & ~top_mapped) | (in_port & ~port_mapped);
-  assign accept      = ahb_hsel & ahb_hready & ahb_htrans[1] & ahb_hreadyout;
+  assign accept      = init_done & (taken | holding);
+  assign hold        = ~init_done & (taken | holding);
 
   // HREADYOUT falls with the region's reset a cycle before the slave is
-  // cleared, so no address phase is taken at the edge that resets it.
+  // cleared, so no transfer ends at the edge that resets it.
   assign ahb_hreadyout = hreadyout & rst_n;
   assign read_index  = word[3:0];
 
-  assign partition_read = ~ahb_hwrite & (in_route | in_port);
-  assign checked_write  = ahb_hwrite & (in_route | in_port | (in_top & (word[3:0] == INDEX_AGE)));
+  assign partition_read = ~write & (in_route | in_port);
+  assign checked_write  = write & (in_route | in_port | (in_top & (word[3:0] == INDEX_AGE)));
 
   // DATA PHASE
   state_t     state;
@@ -93,6 +120,8 @@ module ahb_slave (
   logic       plane_ok;
   logic       period_ok;
   logic       check_ok;
+
+  assign holding = (state == HOLD);
 
   // Every valid candidate p must name an egress whose link is in plane p
   always_comb begin
@@ -110,9 +139,11 @@ module ahb_slave (
   always_comb begin
     state_next = state;
     case (state)
-      IDLE, ERROR_SECOND: begin
+      IDLE, ERROR_SECOND, HOLD: begin
         state_next = IDLE;
-        if (accept) begin
+        if (hold) begin
+          state_next = HOLD;
+        end else if (accept) begin
           if (bad) begin
             state_next = ERROR_FIRST;
           end else if (partition_read) begin
@@ -149,7 +180,7 @@ module ahb_slave (
       state         <= state_next;
       hreadyout     <= init_done & ((state_next == IDLE) | (state_next == ERROR_SECOND));
       ahb_hresp     <= (state_next == ERROR_FIRST) | (state_next == ERROR_SECOND);
-      top_write     <= accept & ~bad & ahb_hwrite & in_top & (word[3:0] != INDEX_AGE);
+      top_write     <= accept & ~bad & write & in_top & (word[3:0] != INDEX_AGE);
     end
   end
 
