@@ -1206,7 +1206,8 @@ Hold ECO
 
 After detailed routing and fill, a scripted ECO stage (``make
 eco-solstice_voq``, ``flow/solstice_voq/hold_eco.tcl``) pads the top's own
-ends that miss hold under the crosstalk bound:
+ends that miss hold under the crosstalk bound. Before that it gives setup
+back to the ends that miss the setup floor under the bound:
 
 1. The routed top is extracted from its DEF by OpenROAD with the kit's rules
    and via resistances, as sign-off's extraction is, and the clock nets'
@@ -1217,7 +1218,20 @@ ends that miss hold under the crosstalk bound:
 2. The top is timed in ``func`` mode at SS and FF in one session, the
    partitions by their models, with the bound's early parasitics for early
    arrival and its late ones for late arrival.
-3. Every register input and output port of the top with less than 5 ps of
+3. A port that the tree step's repairs left without a buffer gets a BUFx3 at
+   its pin, since every port has one.
+4. Ends with less than 10 ps of setup slack at SS give back hold buffers of
+   the flow. On each such end's worst setup path, the flow's hold buffers
+   come out one at a time, the slowest first, where the hold slack through
+   the buffer, less its own early delay, stays at 8 ps or more at both
+   corners (the target of step 6 and 3 ps to spare). The flow pads the inputs
+   for the bound's hold cost during the tree step, and on a few link inputs
+   it leaves more delay than the bound's setup affords.
+5. Where an end stays below the setup floor, the RVT and LVT cells on its
+   worst path take their SLVT twins, the slowest first, each kept only where
+   the hold through it stays at 5 ps or more at both corners. The twins share
+   the layout, so no wire changes.
+6. Every register input and output port of the top with less than 5 ps of
    hold slack at either corner gets a delay cell in front of one pin of its
    worst hold path. The pin is the one nearest the path's start whose setup
    slack, through that pin and under the bound, stays at 10 ps or more after
@@ -1229,10 +1243,10 @@ ends that miss hold under the crosstalk bound:
    early at SS and early at FF, and setup pays the late delay while hold
    gains the early ones. The ends are timed again after each round, for up to
    six rounds.
-4. The new cells are placed next to their loads with every other cell held,
+7. The new cells are placed next to their loads with every other cell held,
    the nets whose pins changed are routed again, fill is put back, and the
    stage stops if the router leaves a violation.
-5. The padded layout is extracted and bounded again, and timed at each corner
+8. The padded layout is extracted and bounded again, and timed at each corner
    in a session of its own, since the session with both corners drops the FF
    library's extra XOR2xp5 and XNOR2xp5 arcs. Those reports end the stage
    (``build/solstice_voq/eco/padded_slow.rpt`` and ``padded_fast.rpt``).

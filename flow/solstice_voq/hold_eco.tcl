@@ -265,9 +265,212 @@ proc choose_cell {need_slow need_fast room} {
   return $fitting
 }
 
-# PADDING
+# SETUP RECOVERY
+# The flow's hold repair pads the inputs for the bound's hold cost, and on
+# some link inputs it leaves more delay than the bound's setup affords. On the
+# worst setup path of each end below the setup floor at SS, the flow's hold
+# buffers come out, the slowest first, where the hold through each, less its
+# own early delay, keeps the target and a spare of 3 ps at both corners.
+# Slacks are read again after each removal.
+proc hold_room {inst} {
+  set room 1e9
+  foreach corner $::corners {
+    set path [find_timing_paths -corner $corner -path_delay min -through [get_pins $inst/A]]
+    if {[llength $path] != 1} {
+      return -1e9
+    }
+    set room [expr {min($room, [get_property $path slack] - [path_delay $inst $corner min])}]
+  }
+  return $room
+}
+
+proc flow_hold_buffers {path} {
+  set arrivals {}
+  foreach point [get_property $path points] {
+    set name [get_full_name [get_property $point pin]]
+    if {[regexp {^(hold[0-9]+)/(A|Y)$} $name -> inst pin]} {
+      dict set arrivals $inst $pin [get_property $point arrival]
+    }
+  }
+  set buffers {}
+  dict for {inst pins} $arrivals {
+    if {[dict size $pins] == 2} {
+      lappend buffers [list $inst [expr {[dict get $pins Y] - [dict get $pins A]}]]
+    }
+  }
+  return [lsort -real -decreasing -index 1 $buffers]
+}
+
 global_route -start_incremental
 set touched {}
+
+# PORT BUFFERS
+# The repairs of the tree step can take out a buffer that placement's repair
+# put on a port, where the buffer was not yet held (ahb_haddr[9] lost its
+# own). A port left without a buffer gets one at its pin.
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+set port_buffers {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [$bterm getName] in $clock_ports} {
+    continue
+  }
+  set iterms [$net getITerms]
+  if {![llength $iterms]} {
+    continue
+  }
+  if {[llength $iterms] == 1 && [string match BUF* [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
+    continue
+  }
+  set box [$bterm getBBox]
+  set location [list [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}] \
+                  [expr {double([$box yMin] + [$box yMax]) / 2 / $dbu}]]
+  if {[$bterm getIoType] eq "INPUT"} {
+    set loads [lmap iterm $iterms {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
+    set inst [insert_buffer -buffer_cell BUFx3_ASAP7_75t_SL -load_pins [get_pins $loads] -location $location \
+                -buffer_name port_buffer -net_name port_buffer_net]
+  } else {
+    set inst [insert_buffer -buffer_cell BUFx3_ASAP7_75t_SL -net [get_nets [$net getName]] -location $location \
+                -buffer_name port_buffer -net_name port_buffer_net]
+  }
+  set dbinst [$block findInst [get_full_name $inst]]
+  foreach iterm [$dbinst getITerms] {
+    if {[$iterm getNet] ne "NULL"} {
+      dict set touched [[$iterm getNet] getName] 1
+    }
+  }
+  lappend port_buffers [get_full_name $inst]
+  note "port buffer: [get_full_name $inst] on [$bterm getName]"
+}
+note "[llength $port_buffers] ports given a buffer"
+
+set recovered 0
+set spare 3.0
+for {set pass 1} {$pass <= 4} {incr pass} {
+  set removed_now 0
+  set ends [lmap path [find_timing_paths -corner slow -path_delay max -group_path_count 10000 \
+                         -endpoint_path_count 1 -slack_max $setup_floor] {get_property $path endpoint}]
+  foreach end $ends {
+    set path [find_timing_paths -corner slow -path_delay max -to $end]
+    if {[get_property $path slack] >= $setup_floor} {
+      continue
+    }
+    foreach candidate [flow_hold_buffers $path] {
+      lassign $candidate inst delay
+      set dbinst [$block findInst $inst]
+      if {$dbinst eq "NULL" || [$dbinst isDoNotTouch]} {
+        continue
+      }
+      set room [hold_room $inst]
+      if {$room < $hold_target + $spare} {
+        continue
+      }
+      set nets [list [[[$dbinst findITerm A] getNet] getName] [[[$dbinst findITerm Y] getNet] getName]]
+      remove_buffers $inst
+      if {[$block findInst $inst] ne "NULL"} {
+        error "the hold buffer $inst could not be taken out"
+      }
+      foreach net $nets {
+        dict set touched $net 1
+      }
+      incr recovered
+      incr removed_now
+      set slack [get_property [find_timing_paths -corner slow -path_delay max -to $end] slack]
+      note [format "setup recovery: %s out (%.2f ps late at SS, hold room %.2f ps), %s now %.2f ps" \
+              $inst $delay $room [get_full_name $end] $slack]
+      if {$slack >= $setup_floor} {
+        break
+      }
+    }
+  }
+  if {$removed_now == 0} {
+    break
+  }
+}
+note "$recovered hold buffers of the flow taken out for setup"
+
+# THRESHOLD SWAP
+# Where an end stays below the setup floor, the RVT and LVT cells on its worst
+# path take their SLVT twins, the slowest first, each kept only where the
+# hold through it keeps the target at both corners. The twins share the
+# layout, so no wire changes.
+proc hold_through {inst} {
+  set worst 1e9
+  foreach corner $::corners {
+    set outputs [get_pins -of_objects [get_cells $inst] -filter "direction == output"]
+    foreach path [find_timing_paths -corner $corner -path_delay min -through $outputs] {
+      set worst [expr {min($worst, [get_property $path slack])}]
+    }
+  }
+  return $worst
+}
+
+proc slow_cells {path} {
+  set arrivals {}
+  set previous ""
+  set cells {}
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    set name [get_full_name $pin]
+    set cut [string last / $name]
+    if {$cut < 0} {
+      set previous ""
+      continue
+    }
+    set inst [string range $name 0 [expr {$cut - 1}]]
+    set arrival [get_property $point arrival]
+    if {$previous ne "" && [lindex $previous 0] eq $inst} {
+      lappend cells [list $inst [expr {$arrival - [lindex $previous 1]}]]
+    }
+    set previous [list $inst $arrival]
+  }
+  return [lsort -real -decreasing -index 1 $cells]
+}
+
+set swapped 0
+set ends [lmap path [find_timing_paths -corner slow -path_delay max -group_path_count 10000 \
+                       -endpoint_path_count 1 -slack_max $setup_floor] {get_property $path endpoint}]
+foreach end $ends {
+  set path [find_timing_paths -corner slow -path_delay max -to $end]
+  if {[get_property $path slack] >= $setup_floor} {
+    continue
+  }
+  foreach candidate [slow_cells $path] {
+    lassign $candidate inst delay
+    set dbinst [$block findInst $inst]
+    if {$dbinst eq "NULL" || [$dbinst isDoNotTouch] || [[$dbinst getMaster] isBlock]} {
+      continue
+    }
+    set master [[$dbinst getMaster] getName]
+    if {![regexp {^(.*_ASAP7_75t_)(R|L)$} $master -> stem]} {
+      continue
+    }
+    if {[get_lib_cells -quiet */${stem}SL] eq ""} {
+      continue
+    }
+    replace_cell [get_cells $inst] ${stem}SL
+    if {[hold_through $inst] < $hold_target} {
+      replace_cell [get_cells $inst] $master
+      continue
+    }
+    incr swapped
+    set slack [get_property [find_timing_paths -corner slow -path_delay max -to $end] slack]
+    note [format "threshold swap: %s %s to SLVT (%.2f ps at SS), %s now %.2f ps" \
+            $inst $master $delay [get_full_name $end] $slack]
+    if {$slack >= $setup_floor} {
+      break
+    }
+  }
+}
+note "$swapped cells swapped to SLVT for setup"
+report_worst "AFTER SETUP RECOVERY, ESTIMATED (changed nets unextracted)"
+
+# PADDING
 set inserted {}
 set unfixed {}
 for {set round 1} {$round <= $::env(ECO_MAX_ROUNDS)} {incr round} {
@@ -368,7 +571,7 @@ foreach inst [$block getInsts] {
 }
 remove_fillers
 set new {}
-foreach name $inserted {
+foreach name [concat $inserted $port_buffers] {
   dict set new $name 1
 }
 set held {}
