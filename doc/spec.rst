@@ -1228,9 +1228,14 @@ back to the ends that miss the setup floor under the bound:
    for the bound's hold cost during the tree step, and on a few link inputs
    it leaves more delay than the bound's setup affords.
 5. Where an end stays below the setup floor, the RVT and LVT cells on its
-   worst path take their SLVT twins, the slowest first, each kept only where
-   the hold through it stays at 5 ps or more at both corners. The twins share
-   the layout, so no wire changes.
+   worst path, the launching register included, take their SLVT twins, the
+   slowest first. A swap is kept where the hold through the cell stays at
+   5 ps or more at both corners, or where every path that it leaves below
+   that ends at a register input of the top with 50 ps of setup to spare,
+   which step 6 then pads. The twins share the layout, so no wire changes.
+   An end at a partition pin keeps a floor of 30 ps in steps 4 and 5, since
+   its model leaves out the bound on the partition's own clock: the flat
+   bound read one such path 18.6 ps below the model's pin slack.
 6. Every register input and output port of the top with less than 5 ps of
    hold slack at either corner gets a delay cell in front of one pin of its
    worst hold path. The pin is the one nearest the path's start whose setup

@@ -4,7 +4,7 @@
 # extra XOR2xp5 and XNOR2xp5 arcs (STA-1122), so the padded layout is timed
 # again one corner a session.
 foreach variable {ECO_DB ECO_SLOW_LIBS ECO_FAST_LIBS ECO_SPEF_LATE ECO_SPEF_EARLY ECO_SDC ECO_REPORT
-                  ECO_HOLD_TARGET ECO_SETUP_FLOOR ECO_CELLS ECO_EDIT} {
+                  ECO_HOLD_TARGET ECO_SETUP_FLOOR ECO_PARTITION_SETUP_FLOOR ECO_CELLS ECO_EDIT} {
   if {![info exists ::env($variable)] || $::env($variable) eq ""} {
     error "$variable is not set"
   }
@@ -21,6 +21,7 @@ if {$::env(ECO_EDIT)} {
 }
 set hold_target [expr {double($::env(ECO_HOLD_TARGET))}]
 set setup_floor [expr {double($::env(ECO_SETUP_FLOOR))}]
+set partition_setup_floor [expr {double($::env(ECO_PARTITION_SETUP_FLOOR))}]
 set report [open $::env(ECO_REPORT) w]
 proc note {text} {
   puts $::report $text
@@ -284,6 +285,18 @@ proc hold_room {inst} {
   return $room
 }
 
+# A path that ends in a partition pays the bound on the partition's clock
+# too, which its model leaves out, so such ends keep a floor of their own.
+proc end_floor {end} {
+  if {[get_ports -quiet [get_full_name $end]] eq ""} {
+    set iterm [pin_iterm [get_full_name $end]]
+    if {$iterm ne "NULL" && [[[$iterm getInst] getMaster] isBlock]} {
+      return $::partition_setup_floor
+    }
+  }
+  return $::setup_floor
+}
+
 proc flow_hold_buffers {path} {
   set arrivals {}
   foreach point [get_property $path points] {
@@ -354,10 +367,10 @@ set spare 3.0
 for {set pass 1} {$pass <= 4} {incr pass} {
   set removed_now 0
   set ends [lmap path [find_timing_paths -corner slow -path_delay max -group_path_count 10000 \
-                         -endpoint_path_count 1 -slack_max $setup_floor] {get_property $path endpoint}]
+                         -endpoint_path_count 1 -slack_max [expr {max($setup_floor, $partition_setup_floor)}]] {get_property $path endpoint}]
   foreach end $ends {
     set path [find_timing_paths -corner slow -path_delay max -to $end]
-    if {[get_property $path slack] >= $setup_floor} {
+    if {[get_property $path slack] >= [end_floor $end]} {
       continue
     }
     foreach candidate [flow_hold_buffers $path] {
@@ -383,7 +396,7 @@ for {set pass 1} {$pass <= 4} {incr pass} {
       set slack [get_property [find_timing_paths -corner slow -path_delay max -to $end] slack]
       note [format "setup recovery: %s out (%.2f ps late at SS, hold room %.2f ps), %s now %.2f ps" \
               $inst $delay $room [get_full_name $end] $slack]
-      if {$slack >= $setup_floor} {
+      if {$slack >= [end_floor $end]} {
         break
       }
     }
@@ -410,10 +423,41 @@ proc hold_through {inst} {
   return $worst
 }
 
+# A swap that leaves hold below the target is kept where every such path
+# ends at a register input of the top with ample setup slack, which the
+# padding below then mends (a scan input behind a register of the
+# configuration request, say).
+proc paddable_after {inst} {
+  set outputs [get_pins -of_objects [get_cells $inst] -filter "direction == output"]
+  foreach corner $::corners {
+    foreach path [find_timing_paths -corner $corner -path_delay min -through $outputs \
+                    -group_path_count 50 -endpoint_path_count 1 -slack_max $::hold_target] {
+      set end [get_full_name [get_property $path endpoint]]
+      if {[get_ports -quiet $end] ne "" || ![paddable $end] || [setup_through $end] < $::setup_floor + 50} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+
 proc slow_cells {path} {
   set arrivals {}
   set previous ""
   set cells {}
+
+  # The launching register, whose clock pin the path's points leave out
+  set start [get_property $path startpoint]
+  set start_name [get_full_name $start]
+  set cut [string last / $start_name]
+  if {$cut >= 0 && [get_ports -quiet $start_name] eq ""} {
+    set clock_arrival [pin_value $start_name arrival_max_rise]
+    set first [lindex [get_property $path points] 0]
+    if {$clock_arrival ne ""} {
+      lappend cells [list [string range $start_name 0 [expr {$cut - 1}]] \
+                       [expr {[get_property $first arrival] - $clock_arrival}]]
+    }
+  }
   foreach point [get_property $path points] {
     set pin [get_property $point pin]
     set name [get_full_name $pin]
@@ -434,10 +478,10 @@ proc slow_cells {path} {
 
 set swapped 0
 set ends [lmap path [find_timing_paths -corner slow -path_delay max -group_path_count 10000 \
-                       -endpoint_path_count 1 -slack_max $setup_floor] {get_property $path endpoint}]
+                       -endpoint_path_count 1 -slack_max [expr {max($setup_floor, $partition_setup_floor)}]] {get_property $path endpoint}]
 foreach end $ends {
   set path [find_timing_paths -corner slow -path_delay max -to $end]
-  if {[get_property $path slack] >= $setup_floor} {
+  if {[get_property $path slack] >= [end_floor $end]} {
     continue
   }
   foreach candidate [slow_cells $path] {
@@ -454,7 +498,7 @@ foreach end $ends {
       continue
     }
     replace_cell [get_cells $inst] ${stem}SL
-    if {[hold_through $inst] < $hold_target} {
+    if {[hold_through $inst] < $hold_target && ![paddable_after $inst]} {
       replace_cell [get_cells $inst] $master
       continue
     }
@@ -462,7 +506,7 @@ foreach end $ends {
     set slack [get_property [find_timing_paths -corner slow -path_delay max -to $end] slack]
     note [format "threshold swap: %s %s to SLVT (%.2f ps at SS), %s now %.2f ps" \
             $inst $master $delay [get_full_name $end] $slack]
-    if {$slack >= $setup_floor} {
+    if {$slack >= [end_floor $end]} {
       break
     }
   }

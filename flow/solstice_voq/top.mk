@@ -110,6 +110,9 @@ SOLSTICE_VOQ_ECO_FILES := $(addprefix flow/solstice_voq/,hold_eco.tcl extract.tc
 # delay cells from the smallest delay up.
 SOLSTICE_VOQ_ECO_HOLD_TARGET := 5
 SOLSTICE_VOQ_ECO_SETUP_FLOOR := 10
+# The flat bound read u_config_master.cfg_sel[0] into u_port0's port_ready
+# register 18.6 ps below the partition model's pin slack under the bound.
+SOLSTICE_VOQ_ECO_PARTITION_SETUP_FLOOR := 30
 SOLSTICE_VOQ_ECO_ROUNDS      := 6
 SOLSTICE_VOQ_ECO_CELLS       := BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R \
 	HB4xp67_ASAP7_75t_R
@@ -135,6 +138,7 @@ define eco_session
 	ECO_FAST_LIBS="$(FAST_CORNER_LIBS) $(VOQ_PORT_VIEWS)/voq_port_fast.lib" \
 	ECO_SDC=flow/constraints/solstice_voq_func.sdc ECO_REPORT=$(4).rpt \
 	ECO_HOLD_TARGET=$(SOLSTICE_VOQ_ECO_HOLD_TARGET) ECO_SETUP_FLOOR=$(SOLSTICE_VOQ_ECO_SETUP_FLOOR) \
+	ECO_PARTITION_SETUP_FLOOR=$(SOLSTICE_VOQ_ECO_PARTITION_SETUP_FLOOR) \
 	ECO_CELLS="$(SOLSTICE_VOQ_ECO_CELLS)" ECO_MAX_ROUNDS=$(SOLSTICE_VOQ_ECO_ROUNDS) ECO_EDIT=$(3) \
 	ECO_OUT_DB=$(SOLSTICE_VOQ_RESULTS)/5_4_hold_eco.odb ECO_OUT_DEF=$(SOLSTICE_VOQ_RESULTS)/5_4_hold_eco.def \
 	ECO_DRC_REPORT=$(SOLSTICE_VOQ_REPORTS)/5_4_hold_eco_drc.rpt \
