@@ -440,3 +440,49 @@ is an estimate. Area is cell area without macros.
      - 0
      - 2,385
      - ``top_crosstalk_allowance.rst``
+   * - AHB-Lite repair, build 1: the released flow on the new netlist
+       (``54492c5``)
+     - solstice_voq
+     - GDS; sign-off slack and electrical only (``port_buffers`` failed);
+       bound missed by the ECO's own timing (setup -19.8 ps at SS)
+     - +13.2
+     - 0
+     - +11.9 (FF)
+     - 0
+     - 0 (router)
+     -
+     - ``top_ahb_repair.rst``
+   * - AHB-Lite repair, build 3: setup given back in the ECO (``b456261``)
+     - solstice_voq
+     - GDS; sign-off slack and electrical passed; flat bound failed (setup
+       -3.7 ps at SS, between the levels)
+     - +38.6
+     - 0
+     - +11.9 (FF)
+     - 0
+     - 0 (router)
+     -
+     - ``top_ahb_repair.rst``
+   * - release 1.3 run, ``make signoff SIGNOFF_JOBS=12`` on an empty build
+       folder (``9b38d31``), then the release bars
+     - solstice_voq
+     - GDS, whole sign-off, SIGNOFF PASS; 24 own checks passed, the
+       crosstalk bound included; release bars SIGNOFF PASS (30 passed)
+     - +54.2
+     - 0
+     - +11.9 (FF)
+     - 0
+     - 0
+     - 5,726
+     - ``top_ahb_repair.rst``
+   * - release 1.3 run (``9b38d31``)
+     - voq_port
+     - GDS, whole sign-off, SIGNOFF PASS; release bars SIGNOFF PASS (29
+       passed)
+     - +59.0
+     - 0
+     - +10.7 (FF)
+     - 0
+     - 0
+     - 2,385
+     - ``top_ahb_repair.rst``
