@@ -2,19 +2,19 @@ name,figure,value
 solstice_voq,bench_cycles,4739
 solstice_voq,bench_desc_per_kcycle,1000
 solstice_voq,bench_msg_per_kcycle,967
-solstice_voq,cell_area_um2,5645.22
+solstice_voq,cell_area_um2,5726.28
 solstice_voq,core_area_um2,99253.1
 solstice_voq,die_area_um2,101221
 solstice_voq,excepted_endpoints,8
 solstice_voq,exceptions,4
-solstice_voq,hold_slack_ns,0.010916
+solstice_voq,hold_slack_ns,0.011856
 solstice_voq,max_delays_ns,1
 solstice_voq,period_ns,1
-solstice_voq,power_mw,243.484
-solstice_voq,setup_slack_ns,0.051465
-solstice_voq,synth_cells,23367
-solstice_voq,timed_endpoints,36128
-solstice_voq,wire_length_um,453760
+solstice_voq,power_mw,243.47
+solstice_voq,setup_slack_ns,0.054195
+solstice_voq,synth_cells,23437
+solstice_voq,timed_endpoints,36176
+solstice_voq,wire_length_um,467292
 voq_port,bench_cycles,4739
 voq_port,bench_desc_per_kcycle,1000
 voq_port,bench_msg_per_kcycle,967

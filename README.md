@@ -16,34 +16,39 @@ every port latency as the specification gives it.
 
 The routed partition: route table and map banks in the west column, the eight
 VOQ banks in two columns at the east side. The routed top is in
-`doc/images/solstice_voq_routed.png`, drawn from the release 1.2 run: the
+`doc/images/solstice_voq_routed.png`, drawn from the release 1.3 run: the
 eight partitions on a south band of port buffers, under a spine, with the link intake at the west end, the
 backlog sum and map writes in the middle and the AHB-Lite slave at the east
 end.
 
 ## Status
 
-**Release 1.2 is the release** (see Releases below). It isolates the clock
-trunk in the spine, bounds crosstalk on the clock nets with a check of its
-own, repairs the inputs for the bound's cost with a crosstalk allowance, and
-pads the top's last hold misses under the bound in a scripted ECO after
-routing (specification, Crosstalk bound, Crosstalk allowance and Hold ECO;
-`runs/top_clock_spine.rst`, `runs/top_crosstalk_allowance.rst`). Its release
-run was one `make signoff SIGNOFF_JOBS=12` from an empty build folder on a
-clean clone of commit `be9fe94`, with the locked limits compared (1 h 26 min
-here). It gave `SIGNOFF PASS` for `voq_port` (28 passed) and `solstice_voq`
-(29 passed), and all 24 own checks passed, the crosstalk bound included
-(setup +17.4 ps at SS, hold +14.3 ps at SS and +4.0 ps at FF). The release
-bars (`signoff run signoff/NAME.toml --release`) then ran on that build:
-`SIGNOFF PASS` for `voq_port` (29 passed) and `solstice_voq` (30 passed),
-nothing open (`runs/top_crosstalk_allowance.rst`, Release run). The
-integration tables (`doc/integration_tables.rst`) and the hand-off views come
-from that build, and every figure below names that run. Against release 1.1,
-the top's setup at SS rose from +46.8 to +51.5 ps, hold at FF from +8.4 to
-+10.9 ps in the top and from +5.3 to +10.9 ps flat, and port skew fell from
-35.1 to 16.8 ps. The price is hold buffers (2,658 against 2,152) and 1.1% of
-the top's cell area. Some of the release's own targets were missed; the
-record lists each with its best figure and what limits it.
+**Release 1.3 is the release** (see Releases below). It mends the AHB-Lite
+slave, which now takes every address phase by the AHB-Lite rule once out of
+reset and holds the data phase of one taken before the map is initialised,
+so that no access is lost on a bus whose interconnect drives HREADY high
+while no slave holds a data phase (specification, AHB-Lite slave). The change
+is to the top's RTL alone. The partition's layout is that of release 1.2, and
+the top went through a new run of the whole flow, whose hold ECO now also
+gives setup back under the crosstalk bound and puts back a port buffer that
+the repairs had taken out (specification, Hold ECO; `runs/top_ahb_repair.rst`).
+No earlier ECO script or metal patch is left out of the flow: the hold ECO is
+a stage of every build.
+
+The release run was one `make signoff SIGNOFF_JOBS=12` from an empty build
+folder on a clean clone of commit `9b38d31`, with the locked limits compared
+(56 min 44 s here). It gave `SIGNOFF PASS` for `voq_port` (28 passed) and
+`solstice_voq` (29 passed), and all 24 own checks passed, the crosstalk bound
+included (setup +8.2 ps at SS, hold +15.4 ps at SS and +5.0 ps at FF). The
+release bars (`signoff run signoff/NAME.toml --release`) then ran on that
+build: `SIGNOFF PASS` for `voq_port` (29 passed) and `solstice_voq` (30 passed), nothing open. The integration tables (`doc/integration_tables.rst`),
+the hand-off views and the routed picture come from that build, and every
+figure below names that run. Against release 1.2, the top's setup at SS rose
+from +51.5 to +54.2 ps and hold at FF from +10.9 to +11.9 ps, the flat setup
+fell from +54.0 to +41.7 ps and the bound's setup from +17.4 to +8.2 ps, and
+the top has 2.4% more placed cells and 1.4% more cell area. Some of the
+release's own targets were missed; the record lists each with its best
+figure.
 
 ## Releases
 
@@ -55,46 +60,47 @@ released it. Tags are not used, since they do not travel with every copy.
 | 1.0 | `a71d804` | `30bc20f` | both levels signed off, hand-off views, integration notes |
 | 1.1 | `119acd0` | `690a594` | the top's clock tree to the candidate table's gates, clock balance at global route, hold repair on extraction-like estimates, surplus hold buffers removed |
 | 1.2 | `be9fe94` | `4338589` | the clock trunk isolated in the spine, a crosstalk bound on the clock nets, a crosstalk allowance on the inputs, a scripted hold ECO under the bound after routing |
+| 1.3 | `9b38d31` | RELEASED_BY | the AHB-Lite slave takes every address phase once out of reset and holds its data phase until the map is initialised; the hold ECO gives setup back under the bound and restores a lost port buffer |
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps | met | partition +59.0 ps; top +51.5 ps | release 1.2 run, sign-off of each level |
-| hold at SS and FF, 8 ps | met | partition +36.0 ps (SS), +10.7 ps (FF); top +26.8 ps (SS), +10.9 ps (FF) | release 1.2 run, sign-off of each level |
-| flat timing across both levels | met | setup +54.0 ps at SS, hold +26.8 ps at SS and +10.9 ps at FF, both modes | release 1.2 run, `make check-flat-timing` |
-| crosstalk bound on the clock nets (the project's own) | no negative slack | setup +17.4 ps at SS, hold +14.3 ps at SS and +4.0 ps at FF, both modes | release 1.2 run, `make check-crosstalk-bound` |
-| port skew, clock-pin slew | 50 ps of the mean; 60 ps at TT | partition 5.8 ps, 25.0 ps; top 16.8 ps, 45.8 ps | release 1.2 run, sign-off clocks |
-| throughput | 1000 descriptors per 1000 cycles per port | 1000 (`FIGURE desc_per_kcycle`) | release 1.2 run, bench `+test=workload` |
-| message rate | one message per cycle, apart from the sweep's hold (at least 937.5 per 1000 at 64-cycle ticks) | 967 per 1000 cycles on a saturated one-bank stream (`FIGURE msg_per_kcycle`) | release 1.2 run, bench `+test=messages` |
-| SLVT share | at most 35% of cells | partition 7.9% (placed), top 13.8% (routed) | release 1.2 run, `make check-slvt-voq_port`, `check-slvt-solstice_voq` |
-| port budgets | north 400, south 500, west 550, AHB 450 ps | constrained and met in both modes | release 1.2 run, sign-off sdc and slack |
+| setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps | met | partition +59.0 ps; top +54.2 ps | release 1.3 run, sign-off of each level |
+| hold at SS and FF, 8 ps | met | partition +36.0 ps (SS), +10.7 ps (FF); top +29.3 ps (SS), +11.9 ps (FF) | release 1.3 run, sign-off of each level |
+| flat timing across both levels | met | setup +41.7 ps at SS, hold +29.3 ps at SS and +11.9 ps at FF, both modes | release 1.3 run, `make check-flat-timing` |
+| crosstalk bound on the clock nets (the project's own) | no negative slack | setup +8.2 ps at SS, hold +15.4 ps at SS and +5.0 ps at FF, both modes | release 1.3 run, `make check-crosstalk-bound` |
+| port skew, clock-pin slew | 50 ps of the mean; 60 ps at TT | partition 5.8 ps, 25.0 ps; top 12.1 ps, 48.9 ps | release 1.3 run, sign-off clocks |
+| throughput | 1000 descriptors per 1000 cycles per port | 1000 (`FIGURE desc_per_kcycle`) | release 1.3 run, bench `+test=workload` |
+| message rate | one message per cycle, apart from the sweep's hold (at least 937.5 per 1000 at 64-cycle ticks) | 967 per 1000 cycles on a saturated one-bank stream (`FIGURE msg_per_kcycle`) | release 1.3 run, bench `+test=messages` |
+| SLVT share | at most 35% of cells | partition 7.9% (placed), top 15.6% (routed) | release 1.3 run, `make check-slvt-voq_port`, `check-slvt-solstice_voq` |
+| port budgets | north 400, south 500, west 550, AHB 450 ps | constrained and met in both modes | release 1.3 run, sign-off sdc and slack |
 | utilization at the floorplan | 52% | partition 52.0%; top regions sized at 52% | floorplans |
-| plain channels | at most 12 um | spine 10.80 um, gaps 2.16 um | release 1.2 run, `make check-channels` |
-| routing layers | partition M1 to M6, top M1 to M7, supply M8 and M9 | as specified | release 1.2 run, sign-off routing |
-| static IR drop | partition 1.0%, top 2.0%, 3% in sum | partition 0.82% (VDD), 0.84% (VSS); top 1.65% and 1.56% over the bump plan; sum 2.46% and 2.40% | release 1.2 run, sign-off ir; `make check-ir-sum` |
-| power | estimated | partition 29.4 mW; 243.5 mW for the whole block (macros' added power included) | release 1.2 run, sign-off power |
-| withdrawn 128x64 macro | in no netlist | absent from every netlist under `build/` | release 1.2 run, `make check-withdrawn` |
-| descriptor storage | 512 descriptors a partition | missed: 464 at `NUM_CLASSES` = 3, because each of the 48 queues keeps a reserved tail slot that holds no descriptor (by the same rule 480 at 2 and 496 at 1, not run) | release 1.2 run, bench `+test=cases` (case `intake`) |
-| port latencies | the specification's table | every row checked | release 1.2 run, bench `+test=latency` |
-| coverage | 90% of lines and branches | partition 100% and 100%; top 99.2% and 98.8% | release 1.2 run, sign-off coverage |
-| mutants | 26 of 30, 14 of 20 in control | partition 30 and 20; top 30 and 19, the survivor being mutant 91, which no port can show (test plan) | release 1.2 run, sign-off mutants |
-| partition size | about 14,000 cells at synthesis with `NUM_CLASSES` = 3 | 13,789 at synthesis, 16,522 placed and routed | release 1.2 run |
-| top size | about 23,500 cells of its own at synthesis | 23,367 at synthesis, 36,755 placed and routed | release 1.2 run |
+| plain channels | at most 12 um | spine 10.80 um, gaps 2.16 um | release 1.3 run, `make check-channels` |
+| routing layers | partition M1 to M6, top M1 to M7, supply M8 and M9 | as specified | release 1.3 run, sign-off routing |
+| static IR drop | partition 1.0%, top 2.0%, 3% in sum | partition 0.82% (VDD), 0.84% (VSS); top 1.65% and 1.56% over the bump plan; sum 2.46% and 2.40% | release 1.3 run, sign-off ir; `make check-ir-sum` |
+| power | estimated | partition 29.4 mW; 243.5 mW for the whole block (macros' added power included) | release 1.3 run, sign-off power |
+| withdrawn 128x64 macro | in no netlist | absent from every netlist under `build/` | release 1.3 run, `make check-withdrawn` |
+| descriptor storage | 512 descriptors a partition | missed: 464 at `NUM_CLASSES` = 3, because each of the 48 queues keeps a reserved tail slot that holds no descriptor (by the same rule 480 at 2 and 496 at 1, not run) | release 1.3 run, bench `+test=cases` (case `intake`) |
+| port latencies | the specification's table | every row checked | release 1.3 run, bench `+test=latency` |
+| coverage | 90% of lines and branches | partition 100% and 100%; top 99.2% and 98.8% | release 1.3 run, sign-off coverage |
+| mutants | 26 of 30, 14 of 20 in control | partition 30 and 20; top 30 and 19, the survivor being mutant 91, which no port can show (test plan) | release 1.3 run, sign-off mutants |
+| partition size | about 14,000 cells at synthesis with `NUM_CLASSES` = 3 | 13,789 at synthesis, 16,522 placed and routed | release 1.3 run |
+| top size | about 23,500 cells of its own at synthesis | 23,437 at synthesis, 37,653 placed and routed | release 1.3 run |
 | outline | a strip of about 6:1 | die 784.296 x 129.06 um, partition 85.536 x 114.48 um | floorplans |
 
 Figures rest on the typical-only macro models derated by 10%, so every timing
-and power figure is an estimate. The whole block has 168,931 placed cells
-(8 x 16,522 and 36,755) and 88 macros, against the early estimate of 206,000
+and power figure is an estimate. The whole block has 169,829 placed cells
+(8 x 16,522 and 37,653) and 88 macros, against the early estimate of 206,000
 cells. The partition came out at 13,789 cells at synthesis with the most
 classes that the specification allows, and the design was neither padded nor
 cut to meet the estimate (`runs/synth_classes.rst`).
 
-The RTL is frozen at commit 992679b (`rtl/` and `macros/` unchanged since).
+The RTL last changed at commit `54492c5` (the AHB-Lite slave); `macros/` is unchanged since commit 992679b.
 The die is 784.296 x 129.06 um, the partition 85.536 x 114.48 um.
 
 What is open:
 
 - The sign-off bench is built without the design's assertions. They run in
-  `make check-bench-assertions` (all six runs, in the four-state simulator),
+  `make check-bench-assertions` (all seven runs, in the four-state simulator),
   which CI and `make signoff` both run.
 - Of the targets set for release 1.1 (`runs/top_clock.rst`), none was met
   in full on release 1.1, whose figures these are. The top held 2,152 hold
@@ -104,14 +110,25 @@ What is open:
   bring both corners within 6.3 ps. Insertion at the port registers stayed
   near 500 ps at SS (target 400).
 - Of the targets set for release 1.2 (`runs/top_crosstalk_allowance.rst`,
-  Job targets), the crosstalk bound at both corners, the hold at FF in the
-  top and flat, port skew, the partitions' register spread, top setup and
-  clock power are met. Missed: the 2,000 hold buffers (2,658, of which 231
-  from the hold ECO), coupling of at most 10% on four of the eight clock runs
-  (root 18.3%, W gates 14.2%, C 12.3%, E 20.3%), the trunk halves within
-  10 ps on sign-off's extraction at SS (13.1 ps; 8.6 ps at FF, 5.5 and 3.1 ps
-  on the flow's), and the top's placed cells, cell area and own power, which
-  stand 0.6%, 1.1% and 1.6% above release 1.1's.
+  Job targets), on the release 1.3 run the crosstalk bound at both corners,
+  the hold at FF in the top and flat (+11.9 ps, target 9.9), port skew
+  (12.1 ps, target 25), top setup (+54.2 against release 1.1's +46.8 ps) and
+  clock power (2.83 against 2.88 mW) are met. Missed: the 2,000 hold buffers
+  (2,826, of which 105 from the hold ECO, after it took 29 of the flow's
+  out), the partitions' register spread of at most 15 ps at SS (21.6 ps on
+  sign-off's extraction, 9.7 ps on the flow's), coupling of at most 10% on
+  four of the eight clock runs (root 14.8%, W registers 17.5%, W gates
+  22.1%, E 10.1%), the trunk halves within 10 ps on sign-off's extraction at
+  SS (15.1 ps; 8.1 ps at FF, 4.7 and 2.1 ps on the flow's), and the top's
+  placed cells, cell area and own power, which stand 3.0%, 2.5% and 1.4%
+  above release 1.1's (`runs/top_ahb_repair.rst`).
+- The hold ECO's setup steps (port buffer, hold-buffer removal and SLVT
+  twins, and the 30 ps floor at partition pins, which rests on the one path
+  that the flat bound read 18.6 ps below the model) have had no review of
+  their own. The report line of a swapped launching register gives its
+  delay as 0.00 ps, which is wrong: the script does not read the register's
+  clock-to-output, so such a register is tried last rather than by its
+  delay. The slack after each swap is timed, and the line gives that too.
 - The hold ECO's review left two low findings open: its rule of the pin
   nearest the start may pad a functional pin for an end on a scan input, and
   its stamp leaves out the Liberty lists of the Makefile (design review, hold
