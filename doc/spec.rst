@@ -1257,9 +1257,10 @@ back to the ends that miss the setup floor under the bound:
    (``build/solstice_voq/eco/padded_slow.rpt`` and ``padded_fast.rpt``).
 
 Ends in the partitions are not padded. Their models carry no bound, and the
-flat bound passed every path between the levels on the release 1.2
-candidates. The target and the floor are the ECO's own margins for the
-differences between its timing and the flat bound's, not limits. The flat
+flat bound passed every path between the levels on the release 1.3 run
+(setup +13.5 ps at SS, hold +56.3 ps at SS and +19.5 ps at FF). The target
+and the floors are the ECO's own margins for the differences between its
+timing and the flat bound's, not limits. The flat
 bound (``make check-crosstalk-bound``) judges the result.
 
 Timing budgets
