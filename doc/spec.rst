@@ -436,7 +436,10 @@ reported. The new entry is the combined level with the timestamp that
 
 The map write goes to all eight partitions in the same cycle on ``map_wr_*``.
 A message taken into a link buffer in cycle t is presented on ``map_wr_*`` in
-cycle t+3 at the earliest, and a descriptor sees it from cycle t+4.
+cycle t+3 at the earliest, and a descriptor sees it from cycle t+4. A message
+that the arbiter takes in cycle a is presented on ``map_wr_*`` in cycle a+2
+and, when the upstream buffer is empty, forwarded on ``cong_up_*`` in the same
+cycle. Each cycle in which the sweep holds it delays both by one.
 
 Upstream forward
 ~~~~~~~~~~~~~~~~
