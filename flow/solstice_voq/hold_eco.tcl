@@ -314,6 +314,20 @@ proc flow_hold_buffers {path} {
   return [lsort -real -decreasing -index 1 $buffers]
 }
 
+# Setup slack of an end at SS.
+proc end_setup {end} {
+  return [get_property [find_timing_paths -corner slow -path_delay max -to $end] slack]
+}
+
+# The ends below the higher of the two setup floors at SS. Each is read again
+# when its turn comes, since earlier edits move it.
+proc setup_short_ends {} {
+  return [lmap path [find_timing_paths -corner slow -path_delay max -group_path_count 10000 \
+                       -endpoint_path_count 1 -slack_max [expr {max($::setup_floor, $::partition_setup_floor)}]] {
+    get_property $path endpoint
+  }]
+}
+
 global_route -start_incremental
 set touched {}
 
@@ -366,14 +380,11 @@ set recovered 0
 set spare 3.0
 for {set pass 1} {$pass <= 4} {incr pass} {
   set removed_now 0
-  set ends [lmap path [find_timing_paths -corner slow -path_delay max -group_path_count 10000 \
-                         -endpoint_path_count 1 -slack_max [expr {max($setup_floor, $partition_setup_floor)}]] {get_property $path endpoint}]
-  foreach end $ends {
-    set path [find_timing_paths -corner slow -path_delay max -to $end]
-    if {[get_property $path slack] >= [end_floor $end]} {
+  foreach end [setup_short_ends] {
+    if {[end_setup $end] >= [end_floor $end]} {
       continue
     }
-    foreach candidate [flow_hold_buffers $path] {
+    foreach candidate [flow_hold_buffers [find_timing_paths -corner slow -path_delay max -to $end]] {
       lassign $candidate inst delay
       set dbinst [$block findInst $inst]
       if {$dbinst eq "NULL" || [$dbinst isDoNotTouch]} {
@@ -393,7 +404,7 @@ for {set pass 1} {$pass <= 4} {incr pass} {
       }
       incr recovered
       incr removed_now
-      set slack [get_property [find_timing_paths -corner slow -path_delay max -to $end] slack]
+      set slack [end_setup $end]
       note [format "setup recovery: %s out (%.2f ps late at SS, hold room %.2f ps), %s now %.2f ps" \
               $inst $delay $room [get_full_name $end] $slack]
       if {$slack >= [end_floor $end]} {
@@ -477,14 +488,11 @@ proc slow_cells {path} {
 }
 
 set swapped 0
-set ends [lmap path [find_timing_paths -corner slow -path_delay max -group_path_count 10000 \
-                       -endpoint_path_count 1 -slack_max [expr {max($setup_floor, $partition_setup_floor)}]] {get_property $path endpoint}]
-foreach end $ends {
-  set path [find_timing_paths -corner slow -path_delay max -to $end]
-  if {[get_property $path slack] >= [end_floor $end]} {
+foreach end [setup_short_ends] {
+  if {[end_setup $end] >= [end_floor $end]} {
     continue
   }
-  foreach candidate [slow_cells $path] {
+  foreach candidate [slow_cells [find_timing_paths -corner slow -path_delay max -to $end]] {
     lassign $candidate inst delay
     set dbinst [$block findInst $inst]
     if {$dbinst eq "NULL" || [$dbinst isDoNotTouch] || [[$dbinst getMaster] isBlock]} {
@@ -503,7 +511,7 @@ foreach end $ends {
       continue
     }
     incr swapped
-    set slack [get_property [find_timing_paths -corner slow -path_delay max -to $end] slack]
+    set slack [end_setup $end]
     note [format "threshold swap: %s %s to SLVT (%.2f ps at SS), %s now %.2f ps" \
             $inst $master $delay [get_full_name $end] $slack]
     if {$slack >= [end_floor $end]} {
