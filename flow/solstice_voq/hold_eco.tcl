@@ -457,16 +457,22 @@ proc slow_cells {path} {
   set previous ""
   set cells {}
 
-  # The launching register, whose clock pin the path's points leave out
+  # The launching register: the path starts at its output, so its delay is
+  # that output's arrival less the arrival at its clock pin.
   set start [get_property $path startpoint]
   set start_name [get_full_name $start]
   set cut [string last / $start_name]
   if {$cut >= 0 && [get_ports -quiet $start_name] eq ""} {
-    set clock_arrival [pin_value $start_name arrival_max_rise]
+    set start_inst [string range $start_name 0 [expr {$cut - 1}]]
+    set clock_arrival ""
+    foreach pin [get_pins -of_objects [get_cells $start_inst] -filter "direction == input"] {
+      if {[sta::is_clock $pin]} {
+        set clock_arrival [pin_value [get_full_name $pin] arrival_max_rise]
+      }
+    }
     set first [lindex [get_property $path points] 0]
     if {$clock_arrival ne ""} {
-      lappend cells [list [string range $start_name 0 [expr {$cut - 1}]] \
-                       [expr {[get_property $first arrival] - $clock_arrival}]]
+      lappend cells [list $start_inst [expr {[get_property $first arrival] - $clock_arrival}]]
     }
   }
   foreach point [get_property $path points] {
