@@ -486,3 +486,26 @@ is an estimate. Area is cell area without macros.
      - 0
      - 2,385
      - ``top_ahb_repair.rst``
+   * - release 1.4 run, ``make signoff SIGNOFF_JOBS=12`` on an empty build
+       folder (``e4c8848``), then the release bars
+     - solstice_voq
+     - GDS, whole sign-off, SIGNOFF PASS; 24 own checks passed, the
+       crosstalk bound included; release bars SIGNOFF PASS (30 passed)
+     - +53.5
+     - 0
+     - +10.2 (FF)
+     - 0
+     - 0
+     - 5,726
+     - ``top_ahb_repair.rst``
+   * - release 1.4 run (``e4c8848``)
+     - voq_port
+     - GDS, whole sign-off, SIGNOFF PASS; release bars SIGNOFF PASS (29
+       passed)
+     - +59.0
+     - 0
+     - +10.7 (FF)
+     - 0
+     - 0
+     - 2,385
+     - ``top_ahb_repair.rst``

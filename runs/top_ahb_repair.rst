@@ -176,3 +176,74 @@ aimed at them.
 What was not checked: the ECO's new setup steps have had no independent
 review, the swap's report gives a launching register's delay as 0.00 ps (see
 the README), and build 2 was stopped at global route.
+
+Release 1.4: the swap takes the launching register by its delay
+---------------------------------------------------------------
+
+The threshold swap read a launching register's delay at its output against
+that output's own arrival, so the register came out at 0.00 ps and was tried
+after every other cell of its path. It now reads the register's delay from
+its clock pin's arrival (``e4c8848``). The register therefore takes its place
+among the path's cells by delay, as the specification's Hold ECO states. The
+setup recovery and the swap also share one list of setup-short ends
+(``0dc3aad``). On its own, that change gave the same ECO report and the same
+padded DEF as release 1.3.
+
+Placement up to routing is that of release 1.3. The ECO still took out 29
+hold buffers, swapped 42 cells and added 105 delay cells, but it now swaps
+the launching registers first, where it used to swap buffers:
+
+.. code-block:: text
+
+   threshold swap: u_config_master.cfg_sel[0]$_DFF_P_ SDFHx1_ASAP7_75t_L to SLVT (81.80 ps at SS), u_port0/cfg_sel now 7.25 ps
+   threshold swap: u_config_master.cfg_wdata[20]$_DFFE_PP_ SDFHx1_ASAP7_75t_R to SLVT (91.78 ps at SS), u_port0/cfg_wdata[20] now 62.06 ps
+   threshold swap: u_config_master.cfg_wdata[31]$_DFFE_PP_ SDFHx1_ASAP7_75t_L to SLVT (65.96 ps at SS), u_port0/cfg_wdata[31] now 42.07 ps
+
+The ECO's own timing under the bound rose from +3.5 to +8.1 ps of setup at
+SS and from +11.2 to +15.4 ps of hold at SS, and it held +5.0 ps of hold at FF.
+
+The release run was one ``make signoff SIGNOFF_JOBS=12`` from an empty build
+folder on a clean clone of ``e4c8848``, with the locked limits compared. It
+took 52 min 49 s:
+
+.. code-block:: text
+
+   SIGNOFF PASS voq_port: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS solstice_voq: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   24 passed, 0 failed
+
+The release bars then ran on that build, one level at a time:
+
+.. code-block:: text
+
+   SIGNOFF PASS voq_port: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS solstice_voq: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The partition's final DEF is the same as release 1.3's. The top's wiring is
+unchanged too, since the twins share the layout.
+
+Sign-off moved in three places. Hold at FF fell from +11.9 to +10.2 ps and
+at SS from +29.3 to +28.0 ps, both on a scan shift path out of a swapped
+register:
+
+.. code-block:: text
+
+   hold/func/FF  0.010162 ns, u_config_master.cfg_wdata[20]$_DFFE_PP_/QN to u_config_master.cfg_wdata[5]$_DFFE_PP_/SI
+
+Setup at SS fell from +54.2 to +53.5 ps, and flat hold followed the same
+shift path (+28.0 ps at SS, +10.2 ps at FF). Every other figure of the table
+above is the same:
+
+- flat setup +41.7 ps;
+- the crosstalk bound, setup +8.2 ps and hold +15.4 / +5.0 ps;
+- the paths between the levels;
+- port skew and clock slew;
+- the clock groups and the coupling;
+- 2,826 hold buffers;
+- cells, area, SLVT share (15.6%), power (243.5 mW) and IR drop.
+
+Hold at FF still meets the 8 ps of the specification and release 1.2's job
+target of 9.9 ps.
+
+What was not checked: the ECO's setup steps have still had no independent
+review.
