@@ -7,11 +7,11 @@ solstice_voq,core_area_um2,99253.1
 solstice_voq,die_area_um2,101221
 solstice_voq,excepted_endpoints,8
 solstice_voq,exceptions,4
-solstice_voq,hold_slack_ns,0.011856
+solstice_voq,hold_slack_ns,0.010162
 solstice_voq,max_delays_ns,1
 solstice_voq,period_ns,1
-solstice_voq,power_mw,243.47
-solstice_voq,setup_slack_ns,0.054195
+solstice_voq,power_mw,243.471
+solstice_voq,setup_slack_ns,0.053487
 solstice_voq,synth_cells,23437
 solstice_voq,timed_endpoints,36176
 solstice_voq,wire_length_um,467292

@@ -16,39 +16,40 @@ every port latency as the specification gives it.
 
 The routed partition: route table and map banks in the west column, the eight
 VOQ banks in two columns at the east side. The routed top is in
-`doc/images/solstice_voq_routed.png`, drawn from the release 1.3 run: the
+`doc/images/solstice_voq_routed.png`, drawn from the release 1.4 run: the
 eight partitions on a south band of port buffers, under a spine, with the link intake at the west end, the
 backlog sum and map writes in the middle and the AHB-Lite slave at the east
 end.
 
 ## Status
 
-**Release 1.3 is the release** (see Releases below). It mends the AHB-Lite
-slave, which now takes every address phase by the AHB-Lite rule once out of
-reset and holds the data phase of one taken before the map is initialised,
-so that no access is lost on a bus whose interconnect drives HREADY high
-while no slave holds a data phase (specification, AHB-Lite slave). The change
-is to the top's RTL alone. The partition's layout is that of release 1.2, and
-the top went through a new run of the whole flow, whose hold ECO now also
-gives setup back under the crosstalk bound and puts back a port buffer that
-the repairs had taken out (specification, Hold ECO; `runs/top_ahb_repair.rst`).
-No earlier ECO script or metal patch is left out of the flow: the hold ECO is
-a stage of every build.
+**Release 1.4 is the release** (see Releases below). It runs the hold ECO's
+threshold swap as the specification states it: a launching register now
+takes its SLVT twin in the order of its clock-to-output delay, where before
+it was tried after every other cell of its path (specification, Hold ECO;
+`runs/top_ahb_repair.rst`). RTL, netlists, placement and wiring are those of
+release 1.3. Release 1.3 mended the AHB-Lite slave, which takes every address
+phase by the AHB-Lite rule once out of reset and holds the data phase of one
+taken before the map is initialised (specification, AHB-Lite slave). No
+earlier ECO script or metal patch is left out of the flow: the hold ECO is a
+stage of every build.
 
 The release run was one `make signoff SIGNOFF_JOBS=12` from an empty build
-folder on a clean clone of commit `9b38d31`, with the locked limits compared
-(56 min 44 s here). It gave `SIGNOFF PASS` for `voq_port` (28 passed) and
+folder on a clean clone of commit `e4c8848`, with the locked limits compared
+(52 min 49 s here). It gave `SIGNOFF PASS` for `voq_port` (28 passed) and
 `solstice_voq` (29 passed), and all 24 own checks passed, the crosstalk bound
 included (setup +8.2 ps at SS, hold +15.4 ps at SS and +5.0 ps at FF). The
 release bars (`signoff run signoff/NAME.toml --release`) then ran on that
-build: `SIGNOFF PASS` for `voq_port` (29 passed) and `solstice_voq` (30 passed), nothing open. The integration tables (`doc/integration_tables.rst`),
+build: `SIGNOFF PASS` for `voq_port` (29 passed) and `solstice_voq` (30
+passed), nothing open. The integration tables (`doc/integration_tables.rst`),
 the hand-off views and the routed picture come from that build, and every
-figure below names that run. Against release 1.2, the top's setup at SS rose
-from +51.5 to +54.2 ps and hold at FF from +10.9 to +11.9 ps, the flat setup
-fell from +54.0 to +41.7 ps and the bound's setup from +17.4 to +8.2 ps, and
-the top has 2.4% more placed cells and 1.4% more cell area. Some of the
-release's own targets were missed; the record lists each with its best
-figure.
+figure below names that run. Against release 1.3, the top's hold at FF fell
+from +11.9 to +10.2 ps and at SS from +29.3 to +28.0 ps, on a scan path out of
+a swapped register, and its setup at SS from +54.2 to +53.5 ps. Every other
+figure is the same. Some of the project's own job targets were missed, and
+so was the descriptor storage. Each stands with its figure in
+`signoff/pending` (rows with keys of the project's own, which sign-off does
+not judge), in the record and under "What is open" below.
 
 ## Releases
 
@@ -61,30 +62,31 @@ released it. Tags are not used, since they do not travel with every copy.
 | 1.1 | `119acd0` | `690a594` | the top's clock tree to the candidate table's gates, clock balance at global route, hold repair on extraction-like estimates, surplus hold buffers removed |
 | 1.2 | `be9fe94` | `4338589` | the clock trunk isolated in the spine, a crosstalk bound on the clock nets, a crosstalk allowance on the inputs, a scripted hold ECO under the bound after routing |
 | 1.3 | `9b38d31` | `011a9d7` | the AHB-Lite slave takes every address phase once out of reset and holds its data phase until the map is initialised; the hold ECO gives setup back under the bound and restores a lost port buffer |
+| 1.4 | `e4c8848` | RELEASED_BY | the hold ECO's swap takes a launching register by its delay |
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps | met | partition +59.0 ps; top +54.2 ps | release 1.3 run, sign-off of each level |
-| hold at SS and FF, 8 ps | met | partition +36.0 ps (SS), +10.7 ps (FF); top +29.3 ps (SS), +11.9 ps (FF) | release 1.3 run, sign-off of each level |
-| flat timing across both levels | met | setup +41.7 ps at SS, hold +29.3 ps at SS and +11.9 ps at FF, both modes | release 1.3 run, `make check-flat-timing` |
-| crosstalk bound on the clock nets (the project's own) | no negative slack | setup +8.2 ps at SS, hold +15.4 ps at SS and +5.0 ps at FF, both modes | release 1.3 run, `make check-crosstalk-bound` |
-| port skew, clock-pin slew | 50 ps of the mean; 60 ps at TT | partition 5.8 ps, 25.0 ps; top 12.1 ps, 48.9 ps | release 1.3 run, sign-off clocks |
-| throughput | 1000 descriptors per 1000 cycles per port | 1000 (`FIGURE desc_per_kcycle`) | release 1.3 run, bench `+test=workload` |
-| message rate | one message per cycle, apart from the sweep's hold (at least 937.5 per 1000 at 64-cycle ticks) | 967 per 1000 cycles on a saturated one-bank stream (`FIGURE msg_per_kcycle`) | release 1.3 run, bench `+test=messages` |
-| SLVT share | at most 35% of cells | partition 7.9% (placed), top 15.6% (routed) | release 1.3 run, `make check-slvt-voq_port`, `check-slvt-solstice_voq` |
-| port budgets | north 400, south 500, west 550, AHB 450 ps | constrained and met in both modes | release 1.3 run, sign-off sdc and slack |
+| setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps | met | partition +59.0 ps; top +53.5 ps | release 1.4 run, sign-off of each level |
+| hold at SS and FF, 8 ps | met | partition +36.0 ps (SS), +10.7 ps (FF); top +28.0 ps (SS), +10.2 ps (FF) | release 1.4 run, sign-off of each level |
+| flat timing across both levels | met | setup +41.7 ps at SS, hold +28.0 ps at SS and +10.2 ps at FF, both modes | release 1.4 run, `make check-flat-timing` |
+| crosstalk bound on the clock nets (the project's own) | no negative slack | setup +8.2 ps at SS, hold +15.4 ps at SS and +5.0 ps at FF, both modes | release 1.4 run, `make check-crosstalk-bound` |
+| port skew, clock-pin slew | 50 ps of the mean; 60 ps at TT | partition 5.8 ps, 25.0 ps; top 12.1 ps, 48.9 ps | release 1.4 run, sign-off clocks |
+| throughput | 1000 descriptors per 1000 cycles per port | 1000 (`FIGURE desc_per_kcycle`) | release 1.4 run, bench `+test=workload` |
+| message rate | one message per cycle, apart from the sweep's hold (at least 937.5 per 1000 at 64-cycle ticks) | 967 per 1000 cycles on a saturated one-bank stream (`FIGURE msg_per_kcycle`) | release 1.4 run, bench `+test=messages` |
+| SLVT share | at most 35% of cells | partition 7.9% (placed), top 15.6% (routed) | release 1.4 run, `make check-slvt-voq_port`, `check-slvt-solstice_voq` |
+| port budgets | north 400, south 500, west 550, AHB 450 ps | constrained and met in both modes | release 1.4 run, sign-off sdc and slack |
 | utilization at the floorplan | 52% | partition 52.0%; top regions sized at 52% | floorplans |
-| plain channels | at most 12 um | spine 10.80 um, gaps 2.16 um | release 1.3 run, `make check-channels` |
-| routing layers | partition M1 to M6, top M1 to M7, supply M8 and M9 | as specified | release 1.3 run, sign-off routing |
-| static IR drop | partition 1.0%, top 2.0%, 3% in sum | partition 0.82% (VDD), 0.84% (VSS); top 1.65% and 1.56% over the bump plan; sum 2.46% and 2.40% | release 1.3 run, sign-off ir; `make check-ir-sum` |
-| power | estimated | partition 29.4 mW; 243.5 mW for the whole block (macros' added power included) | release 1.3 run, sign-off power |
-| withdrawn 128x64 macro | in no netlist | absent from every netlist under `build/` | release 1.3 run, `make check-withdrawn` |
-| descriptor storage | 512 descriptors a partition | missed: 464 at `NUM_CLASSES` = 3, because each of the 48 queues keeps a reserved tail slot that holds no descriptor (by the same rule 480 at 2 and 496 at 1, not run) | release 1.3 run, bench `+test=cases` (case `intake`) |
-| port latencies | the specification's table | every row checked | release 1.3 run, bench `+test=latency` |
-| coverage | 90% of lines and branches | partition 100% and 100%; top 99.2% and 98.8% | release 1.3 run, sign-off coverage |
-| mutants | 26 of 30, 14 of 20 in control | partition 30 and 20; top 30 and 19, the survivor being mutant 91, which no port can show (test plan) | release 1.3 run, sign-off mutants |
-| partition size | about 14,000 cells at synthesis with `NUM_CLASSES` = 3 | 13,789 at synthesis, 16,522 placed and routed | release 1.3 run |
-| top size | about 23,500 cells of its own at synthesis | 23,437 at synthesis, 37,653 placed and routed | release 1.3 run |
+| plain channels | at most 12 um | spine 10.80 um, gaps 2.16 um | release 1.4 run, `make check-channels` |
+| routing layers | partition M1 to M6, top M1 to M7, supply M8 and M9 | as specified | release 1.4 run, sign-off routing |
+| static IR drop | partition 1.0%, top 2.0%, 3% in sum | partition 0.82% (VDD), 0.84% (VSS); top 1.65% and 1.56% over the bump plan; sum 2.46% and 2.40% | release 1.4 run, sign-off ir; `make check-ir-sum` |
+| power | estimated | partition 29.4 mW; 243.5 mW for the whole block (macros' added power included) | release 1.4 run, sign-off power |
+| withdrawn 128x64 macro | in no netlist | absent from every netlist under `build/` | release 1.4 run, `make check-withdrawn` |
+| descriptor storage | 512 descriptors a partition | missed: 464 at `NUM_CLASSES` = 3, because each of the 48 queues keeps a reserved tail slot that holds no descriptor (by the same rule 480 at 2 and 496 at 1, not run) | release 1.4 run, bench `+test=cases` (case `intake`) |
+| port latencies | the specification's table | every row checked | release 1.4 run, bench `+test=latency` |
+| coverage | 90% of lines and branches | partition 100% and 100%; top 99.2% and 98.8% | release 1.4 run, sign-off coverage |
+| mutants | 26 of 30, 14 of 20 in control | partition 30 and 20; top 30 and 19, the survivor being mutant 91, which no port can show (test plan) | release 1.4 run, sign-off mutants |
+| partition size | about 14,000 cells at synthesis with `NUM_CLASSES` = 3 | 13,789 at synthesis, 16,522 placed and routed | release 1.4 run |
+| top size | about 23,500 cells of its own at synthesis | 23,437 at synthesis, 37,653 placed and routed | release 1.4 run |
 | outline | a strip of about 6:1 | die 784.296 x 129.06 um, partition 85.536 x 114.48 um | floorplans |
 
 Figures rest on the typical-only macro models derated by 10%, so every timing
@@ -110,9 +112,9 @@ What is open:
   bring both corners within 6.3 ps. Insertion at the port registers stayed
   near 500 ps at SS (target 400).
 - Of the targets set for release 1.2 (`runs/top_crosstalk_allowance.rst`,
-  Job targets), on the release 1.3 run the crosstalk bound at both corners,
-  the hold at FF in the top and flat (+11.9 ps, target 9.9), port skew
-  (12.1 ps, target 25), top setup (+54.2 against release 1.1's +46.8 ps) and
+  Job targets), on the release 1.4 run the crosstalk bound at both corners,
+  the hold at FF in the top and flat (+10.2 ps, target 9.9), port skew
+  (12.1 ps, target 25), top setup (+53.5 against release 1.1's +46.8 ps) and
   clock power (2.83 against 2.88 mW) are met. Missed: the 2,000 hold buffers
   (2,826, of which 105 from the hold ECO, after it took 29 of the flow's
   out), the partitions' register spread of at most 15 ps at SS (21.6 ps on
@@ -125,10 +127,9 @@ What is open:
 - The hold ECO's setup steps (port buffer, hold-buffer removal and SLVT
   twins, and the 30 ps floor at partition pins, which rests on the one path
   that the flat bound read 18.6 ps below the model) have had no review of
-  their own. The report line of a swapped launching register gives its
-  delay as 0.00 ps, which is wrong: the script does not read the register's
-  clock-to-output, so such a register is tried last rather than by its
-  delay. The slack after each swap is timed, and the line gives that too.
+  their own. The port-buffer step puts an output port's buffer after the
+  driver, so any other load on that net would sit behind it; no output port
+  has needed one in a run so far.
 - The hold ECO's review left two low findings open: its rule of the pin
   nearest the start may pad a functional pin for an end on a scan input, and
   its stamp leaves out the Liberty lists of the Makefile (design review, hold
