@@ -62,7 +62,7 @@ released it. Tags are not used, since they do not travel with every copy.
 | 1.1 | `119acd0` | `690a594` | the top's clock tree to the candidate table's gates, clock balance at global route, hold repair on extraction-like estimates, surplus hold buffers removed |
 | 1.2 | `be9fe94` | `4338589` | the clock trunk isolated in the spine, a crosstalk bound on the clock nets, a crosstalk allowance on the inputs, a scripted hold ECO under the bound after routing |
 | 1.3 | `9b38d31` | `011a9d7` | the AHB-Lite slave takes every address phase once out of reset and holds its data phase until the map is initialised; the hold ECO gives setup back under the bound and restores a lost port buffer |
-| 1.4 | `e4c8848` | RELEASED_BY | the hold ECO's swap takes a launching register by its delay |
+| 1.4 | `e4c8848` | `405be37` | the hold ECO's swap takes a launching register by its delay |
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
