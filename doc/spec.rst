@@ -423,16 +423,16 @@ cycle from the buffers. A message is 12 bits:
 
 A message from link ``e`` is raised by the level of egress ``e`` with the hop
 table. It is combined in the cycle in which the arbiter takes it from its link
-buffer, with the level of egress ``e`` of the cycle before. Its path is
-``LINK_PATH[e]``. The top keeps its own copy of every group's candidate
-egresses, written with the route table as a set of 16 bits per group. The map
-entry (group, path) is written only when egress ``e`` is a valid candidate of
-that group. The plane rule makes it candidate ``LINK_PATH[e]``, as long as
-``LINK_PATH`` is not changed after the route table is written. Other messages
-leave the map alone and are counted in ``MSG_IGNORED``, because a link outside
-the group's route must not overwrite the level that its own candidate
-reported. The new entry is the combined level with the timestamp that
-`Congestion map`_ gives for a message write.
+buffer, with the level of egress ``e`` that ``bl_level`` carries in the cycle
+before. Its path is ``LINK_PATH[e]``. The top keeps its own copy of every
+group's candidate egresses, written with the route table as a set of 16 bits
+per group. The map entry (group, path) is written only when egress ``e`` is a
+valid candidate of that group. The plane rule makes it candidate
+``LINK_PATH[e]``, as long as ``LINK_PATH`` is not changed after the route table
+is written. Other messages leave the map alone and are counted in
+``MSG_IGNORED``, because a link outside the group's route must not overwrite
+the level that its own candidate reported. The new entry is the combined level
+with the timestamp that `Congestion map`_ gives for a message write.
 
 The map write goes to all eight partitions in the same cycle on ``map_wr_*``.
 A message taken into a link buffer in cycle t is presented on ``map_wr_*`` in
