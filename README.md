@@ -49,7 +49,8 @@ a swapped register, and its setup at SS from +54.2 to +53.5 ps. Every other
 figure is the same. Some of the project's own job targets were missed, and
 so was the descriptor storage. Each stands with its figure in
 `signoff/pending` (rows with keys of the project's own, which sign-off does
-not judge), in the record and under "What is open" below.
+not judge), in the record and under "What is open" below. The open items
+below from the hold ECO's setup steps on have rows there too.
 
 ## Releases
 
@@ -130,6 +131,9 @@ What is open:
   their own. The port-buffer step puts an output port's buffer after the
   driver, so any other load on that net would sit behind it; no output port
   has needed one in a run so far.
+- The AHB-Lite slave takes an address phase on HSEL, HREADY and HTRANS alone,
+  not also on its own HREADYOUT. This matters only on a bus whose HREADY does
+  not follow the selected slave's HREADYOUT, which breaks AHB-Lite.
 - The hold ECO's review left two low findings open: its rule of the pin
   nearest the start may pad a functional pin for an end on a scan input, and
   its stamp leaves out the Liberty lists of the Makefile (design review, hold
@@ -141,9 +145,10 @@ What is open:
   lacks the setting, and the test chains' heads stand far from the
   east-edge test pins (design review, crosstalk allowance).
 - The clock trim reads the flow's own extraction, which puts the trunk
-  halves 5.5 ps apart at SS where sign-off's puts them 13.1 ps apart (design
-  review, spine clock rule). `make signoff` now also reports the clock groups
-  on sign-off's extraction (`make report-clock-groups-signoff`).
+  halves 4.7 ps apart at SS where sign-off's puts them 15.1 ps apart on the
+  release 1.4 run (design review, spine clock rule). `make signoff` now also
+  reports the clock groups on sign-off's extraction
+  (`make report-clock-groups-signoff`).
 - The gate branch's last leg of about 170 um has no repeater, the leaves are
   sized against the edge limit at SS rather than at TT, and the flow reads
   the partitions' insertion at FF at the SS pin slew.
